@@ -28,17 +28,21 @@ $(FLOW_WORK)/lib/%.lib: $(KIT_LIBS)/%.lib
 synth: $(MACRO_LIBS)
 	$(ORFS) synth
 
-# ORFS tracks its own inputs only; a change to a script of ours or to the
-# constraints clears the floorplan and placement results.
-FLOW_SOURCES = $(filter-out flow/check_placed.tcl flow/report_placed.tcl,\
-	$(wildcard flow/*.tcl flow/*.py flow/config.mk constraints/*.sdc))
+# ORFS tracks its own inputs only, by date. Our scripts and constraints are
+# tracked by content: when a stage's sources change, that stage's results are
+# cleared, and ORFS rebuilds the stages behind it.
+PLACE_SOURCES = flow/config.mk $(wildcard constraints/*.sdc) $(addprefix flow/,floorplan_init.tcl floorplan.py \
+	scan_replace.tcl make_tracks.tcl fastroute.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_edges.tcl pins.tcl \
+	scan_stitch.tcl capture_place.tcl place_resize.tcl place_repair.tcl)
+CTS_SOURCES = flow/cts_prepare.tcl flow/cts_repair.tcl
+ROUTE_SOURCES = flow/route_layers.tcl flow/supply_connect.tcl
+stage_sources = mkdir -p $(FLOW_RESULTS); \
+	sum=`cat $(2) | sha1sum | cut -c1-40`; \
+	if [ "$$sum" != "`cat $(FLOW_RESULTS)/$(1).sources 2>/dev/null`" ]; then \
+		$(ORFS) $(3); mkdir -p $(FLOW_RESULTS); echo $$sum > $(FLOW_RESULTS)/$(1).sources; fi
 
-$(FLOW_RESULTS)/scripts.stamp: $(FLOW_SOURCES)
-	$(ORFS) clean_floorplan clean_place
-	mkdir -p $(FLOW_RESULTS)
-	touch $@
-
-floorplan: synth $(FLOW_RESULTS)/scripts.stamp
+floorplan: synth
+	$(call stage_sources,place,$(PLACE_SOURCES),clean_floorplan clean_place)
 	$(ORFS) floorplan
 
 place: floorplan
@@ -46,9 +50,11 @@ place: floorplan
 	$(MAKE) --no-print-directory check-placed report-placed
 
 cts: place
+	$(call stage_sources,cts,$(CTS_SOURCES),clean_cts)
 	$(ORFS) cts
 
 route: cts
+	$(call stage_sources,route,$(ROUTE_SOURCES),clean_route)
 	$(ORFS) route
 
 gds: route
