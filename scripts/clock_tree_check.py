@@ -310,7 +310,7 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
-    work = Path(arguments.out)
+    work = Path(arguments.out).resolve()
     work.mkdir(parents=True, exist_ok=True)
     lines = []
     failures = []

@@ -501,7 +501,7 @@ def layer_rows(layers, used):
 
 
 def analyse(arguments):
-    work = Path(arguments.out)
+    work = Path(arguments.out).resolve()
     work.mkdir(parents=True, exist_ok=True)
     if not Path(arguments.odb).is_file():
         raise CannotRun(f"no database {arguments.odb}")
@@ -679,7 +679,7 @@ def compare(arguments):
 
 
 def power(arguments):
-    work = Path(arguments.out)
+    work = Path(arguments.out).resolve()
     work.mkdir(parents=True, exist_ok=True)
     table = work / "instances.tsv"
     total = write_power_table(arguments, table, work)

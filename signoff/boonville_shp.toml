@@ -68,3 +68,48 @@ input_ns = [0.0, 2.0]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 2.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_core.set_valid", "u_config_core.u_set_rx.ack", "u_config_core.u_status_tx.request", "u_config_regs.u_set_tx.request", "u_config_regs.u_status_rx.ack", "u_jtag_tap.bist_request", "u_mbist_ctrl.bist_done"]
+reason = "four-phase handshake requests and acknowledges, the BIST start and done flags, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the domain's reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "jtag_trst_n"]
+modes = ["capture"]
+reason = "test_mode passes the reset pins straight to the registers, and the tester holds them inactive through capture"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "TRST reaches the TAP flops directly and is released with TMS held high, so the TAP stays in Test-Logic-Reset across the release"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_regs.u_set_tx.held", "u_config_core.u_status_tx.held"]
+reason = "transfer registers held stable while the synchronised request is high; the receiver copies them on that request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mem_*.bist_fail"]
+reason = "fail flags stop changing before the done flag rises; the TAP reads them masked by the synchronised done flag"
+
+[[crossing]]
+scheme = "other"
+from = ["u_config_regs.u_status_rx.data"]
+to = ["scan_out"]
+reason = "a ring-domain flop ends a scan chain; scan_out is only strobed in shift mode, at the shift clock"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from one clock to another"
