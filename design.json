@@ -79,7 +79,8 @@
       "+test=ring_config",
       "+test=corners",
       "+test=two_frames",
-      "+test=bist"
+      "+test=bist",
+      "+test=bist_short +dout_short=u_mem_luma_h0_r1:and,u_mem_chroma_h1_0:and1,u_mem_gain_h1:or,u_mem_win_h1_b2:or0,u_mem_chroma_h0_1:or1,u_mem_gain_h0:and0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -42,7 +42,7 @@ First round
 |       | workload's power.                                               |          |                                                                  |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-9  | SRAM input hold is about 1 ns at the slow corner.               | low      | A size line for hold cells; ``A_BM`` and ``A_BIST_BM`` tied high | hold after the tree: met with 554 delay cells (run 6);     |
-|       |                                                                 |          | on the whole-word macros; one pattern net for ``A_BIST_DIN``.    | sign-off hold at both corners open                         |
+|       |                                                                 |          | on the whole-word macros; two pattern nets for ``A_BIST_DIN``.   | sign-off hold at both corners open                         |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-10 | The double-width clock rule started at the root buffer.         | low      | The rule starts at the buffer behind the ``clk`` pin.            | ``make clock-check`` width walk; open, needs routing       |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
@@ -53,8 +53,7 @@ Second round
 ------------
 
 A second reading of the plan found five more cases. Each held for the plan as
-first written. DR-12 to DR-15 are fixed in the specification and the RTL, and
-DR-16 is open.
+first written. DR-12 to DR-16 are fixed in the specification and the RTL.
 
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | Item  | Failing case                                                    | Severity | Fix                                                              | Covered by                                                 |
@@ -76,7 +75,9 @@ DR-16 is open.
 |       | two TCK edges, so a TAP driven to Shift-IR straight after       |          | holds ``jtag_tms`` high at the release, which is the reason for  | 0, 1, 1, 0, 0 on the next edges to Shift-IR; the           |
 |       | release lost its instruction.                                   |          | the recovery and removal exception.                              | instruction must take effect                               |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-16 | March C- writes only all-zero and all-one words from one        | medium   | Open. The fix to build: even and odd A_BIST_DIN bits from two    | None yet. The directed test (a bench run that shorts two   |
-|       | pattern net, so a short between two data bits of a word (or     |          | pattern nets, compared to match, and March C- repeated with the  | A_DOUT bits of one macro and expects its fail bit) is not  |
-|       | their bit lines) keeps both bits equal and passes the BIST.     |          | alternating background and its inverse.                          | written.                                                   |
+| DR-16 | March C- writes only all-zero and all-one words from one        | medium   | Even and odd ``A_BIST_DIN`` bits come from two pattern nets, and | ``test=bist_short``: read bits 0 and 1 shorted in six      |
+|       | pattern net, so a short between two data bits of a word (or     |          | each wrapper compares its even and odd bits with their own       | macros by their models, their fail bits set and the other  |
+|       | their bit lines) keeps both bits equal and passes the BIST.     |          | expected values. March C- runs with the solid background and     | ten clear; on the RTL before the fix all 16 read 0         |
+|       |                                                                 |          | then with the alternating background and its inverse, which      |                                                            |
+|       |                                                                 |          | doubles the BIST length.                                         |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+

@@ -201,8 +201,10 @@ Memory BIST
 -----------
 
 The 16 SRAM macros are tested by March C- at speed on ``clk``, started and read
-through the TAP. The instruction register is 4 bits and every register shifts
-least significant bit first.
+through the TAP. March C- runs once with a solid data background and once with
+an alternating one, whose neighbouring bits differ, so that a short between two
+data bits of a word is found. The instruction register is 4 bits and every
+register shifts least significant bit first.
 
 #. Reset the TAP (``jtag_trst_n`` low, or five ``jtag_tck`` cycles with
    ``jtag_tms`` high), then go to Run-Test/Idle. IDCODE reads 0x1B5E0001.
@@ -211,7 +213,7 @@ least significant bit first.
    on the rising edge that leaves Update-DR.
 #. The core finishes the input packet in progress, takes no further packet, and
    processes and sends the tiles it has already loaded. The BIST then runs
-   for about 2 x 2,560 ``clk`` cycles (38.4 us at 7.5 ns) with
+   for about 4 x 2,560 ``clk`` cycles (76.8 us at 7.5 ns) with
    ``s_axis_tready`` low.
 #. Shift 1001 (``BIST_STATUS``) into the instruction register. Repeat
    Capture-DR and a 17-bit Shift-DR until bit 0 (done) reads 1. Bits 16:1 are

@@ -247,8 +247,11 @@ selects IDCODE and clears the BIST request, as ``jtag_trst_n`` does.
 Data registers shift least significant bit first. A BIST is started by updating
 ``BIST_CTRL`` to 1. The core starts the BIST only between input packets, once
 the halves, the engine and the output FIFO are empty. Tiles already loaded are
-processed and sent first. ``done`` rises when the BIST has finished. The fail
-bits are valid while ``done`` is high, and ``BIST_STATUS`` reads them as 0
+processed and sent first. The BIST runs March C- on every macro twice, once
+with a solid data background and once with a background whose even and odd
+bits differ, so that a short between neighbouring data bits sets the macro's
+fail bit. Its length is given in the specification, section Memory BIST.
+``done`` rises when the BIST has finished. The fail bits are valid while ``done`` is high, and ``BIST_STATUS`` reads them as 0
 while ``done`` is low. Updating ``BIST_CTRL`` to 0 clears ``done``. A request
 that falls while the BIST is pending cancels it, and one that falls while the
 BIST runs lets it finish without setting ``done``. A request that was already

@@ -439,28 +439,45 @@ pending, the loader accepts no new packet. The tiles already loaded are still
 started and sent (see Tile start), and the BIST starts when the skid buffer is
 empty, both halves are empty, the engine is idle (no tile in any stage) and the
 output FIFO is empty. It holds ``s_axis_tready`` low, raises ``A_BIST_EN`` after
-two idle cycles, and runs March C- on half 0's eight macros, then on half 1's::
+two idle cycles, and runs March C- four times: on half 0's eight macros and then
+on half 1's with the solid background, and then on both again with the
+alternating background::
 
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
-One ``A_BIST_EN`` level serves all 16 macros and stays high over both halves.
+One ``A_BIST_EN`` level serves all 16 macros and stays high over all four
+passes.
 Each macro takes it from a register of its own, one cycle behind the
 controller's level, which is why it rises after two idle cycles. The
 controller issues one operation a cycle, and the read and the write of a
 two-operation element go on consecutive cycles at one address, so a BIST takes
-2 x 2,560 operation cycles. Data are all zeros or all ones from one pattern
-net. Addresses run over 256 words, and the gain macros take only the first 64
-of them. The wrappers' sticky fail bits are cleared in the quiet cycle after
+4 x 2,560 operation cycles. Addresses run over 256 words, and the gain macros
+take only the first 64 of them.
+
+The data come from two pattern nets, one for the even bits of ``A_BIST_DIN``
+and one for the odd bits. We need both because a short between two bits of a
+word, or between their bit lines, is invisible while both bits are written
+alike.
+
+- With the solid background both nets carry the element's value, and a word
+  is all zeros or all ones.
+- With the alternating background the odd net carries the inverse. w0 then
+  writes 0xAAAA_AAAA_AAAA_AAAA and w1 its inverse 0x5555_5555_5555_5555 (48-bit
+  words alike), so every pair of neighbouring bits is written to opposite
+  values in both data states.
+
+The wrappers' sticky fail bits are cleared in the quiet cycle after
 ``A_BIST_EN`` rises. Each wrapper compares its capture register with the
-expected pattern two cycles after each read and sets its fail bit on a
-mismatch. ``A_BIST_EN`` falls one idle cycle after the last read has been
+expected pattern two cycles after each read, its even bits with the expected
+even value and its odd bits with the expected odd value, and sets its fail bit
+on a mismatch. ``A_BIST_EN`` falls one idle cycle after the last read has been
 compared, and ``s_axis_tready`` rises two cycles after that. Both halves are
 left empty, so the next tile reloads.
 
 From an idle core a BIST therefore holds ``s_axis_tready`` low for exactly
-5,128 cycles: the cycle in which the hold starts, two entry cycles, 5,120
+10,248 cycles: the cycle in which the hold starts, two entry cycles, 10,240
 operation cycles, two cycles for the last compare and three exit cycles. The
-bench checks that figure.
+bench checks that figure, and the bist run measured 10,248.
 
 A request that falls while the BIST is pending cancels it. A request that falls
 while the BIST runs lets it finish, but ``done`` is not set.
@@ -580,7 +597,8 @@ leaves no time for logic ahead of the capture register. ``A_CLK`` and
 write whole words (all but the gain macros), and the gain macros take it from
 the gain unit's byte mask. ``A_BIST_BM`` is tied high on all 16 macros, gain
 macros included, because the BIST writes whole words. Every macro's
-``A_BIST_DIN`` comes from one pattern net.
+``A_BIST_DIN`` comes from two pattern nets, one for the even bits and one for
+the odd bits.
 
 +-------------------------------+---------------------------------+----------------------------------------------------------------+------------+
 | Instances                     | Macro                           | Contents                                                       | Words used |

@@ -8,8 +8,8 @@ and compares every output beat with the reference model's expected output.
 ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
 Each run is selected with ``+test=NAME`` and reads the case files
-``tests/cases/NAME.*``, which model/gen_cases.py writes from the reference
-model. The bench is built by Verilator (``--binary --timing``) and the runs are
+``tests/cases/NAME.*`` (bist_short reads those of bist), which
+model/gen_cases.py writes from the reference model. The bench is built by Verilator (``--binary --timing``) and the runs are
 started from the repository root. A run prints ``BENCH PASS`` as its last line
 when every check has passed. The first failed check prints ``BENCH FAIL``, the
 run name and the reason (tile, beat, expected and actual values where there
@@ -60,6 +60,31 @@ Stimulus models
 - TAP master. It runs IR and DR scans from Run-Test/Idle or straight from
   Test-Logic-Reset, and asserts TRST in the TCK-high phase with TMS high, so
   the next rising edge already sees the TMS of the following sequence.
+- SRAM models. The three macros are simulated by the models in ``tb/models``,
+  which the sign-off configuration names for them. Each wraps the kit's
+  behavioural core (``SRAM_1P_behavioral_bm_bist``, as the kit's own
+  ``FUNCTIONAL`` model does) and can short read data bits 0 and 1 of chosen
+  macros for a whole run, as ``+dout_short=NAME:KIND,...`` gives them. NAME is
+  a memory wrapper instance such as ``u_mem_luma_h0_r1``. The bench reads the
+  same plusarg for the fail bits it expects. The fault thus enters inside the
+  macro model and not through a reference into ``dut``, and without the
+  plusarg the models behave as the kit's.
+
++------------+-------------------------------------------+------------------------------------------+
+| KIND       | Read data                                 | BIST compare that sees it                |
++============+===========================================+==========================================+
+| and        | bits 0 and 1 both read their AND          | expected 1 read as 0, even and odd bits  |
++------------+-------------------------------------------+------------------------------------------+
+| or         | bits 0 and 1 both read their OR           | expected 0 read as 1, even and odd bits  |
++------------+-------------------------------------------+------------------------------------------+
+| and0, and1 | only bit 0 (or bit 1) reads the AND       | expected 1 read as 0, even (or odd) bits |
++------------+-------------------------------------------+------------------------------------------+
+| or0, or1   | only bit 0 (or bit 1) reads the OR        | expected 0 read as 1, even (or odd) bits |
++------------+-------------------------------------------+------------------------------------------+
+
+The one-sided kinds model a bridge that one bit dominates. Each is seen by one
+of a wrapper's four compare terms alone, so a term that is blind leaves that
+macro's fail bit clear.
 
 Checks in every run
 -------------------
@@ -121,6 +146,8 @@ Runs
 | two_frames   | 12                | frame 2 built from frame 1's output gains                     |
 +--------------+-------------------+---------------------------------------------------------------+
 | bist         | 3                 | BIST with the output held and with an input packet stopped    |
++--------------+-------------------+---------------------------------------------------------------+
+| bist_short   | none              | BIST with read data bits 0 and 1 shorted in six macros        |
 +--------------+-------------------+---------------------------------------------------------------+
 
 workload
@@ -198,11 +225,38 @@ bist
   tile 0's output, and another while packet 1 is stopped at beat 700. In
   neither case may the BIST run (``STATUS`` bit 3 low, done low) during the
   8,000 cycles that follow. The first request is withdrawn once while it is
-  pending (done must stay low) and then made again. Both BISTs must end with done and all 16 fail bits
-  zero, and done must fall with the request. Packet 2 may be taken no earlier
-  than 5,120 cycles after tile 1's last output beat. The tiles before and after
+  pending (done must stay low) and then made again. Both BISTs must end with
+  done and all 16 fail bits zero, and done must fall with the request. Packet 2
+  may be taken no earlier than 10,240 cycles after tile 1's last output beat. The tiles before and after
   must be exact. Last, a BIST is requested on an idle core, and
-  ``s_axis_tready`` must stay low for exactly 5,128 cycles.
+  ``s_axis_tready`` must stay low for exactly 10,248 cycles.
+
+bist_short
+  Read data bits 0 and 1 are shorted in six macros, two of each size and
+  three in each half, with each kind of short once or more.
+
+  +-----------------------+----------+------+
+  | Wrapper               | Fail bit | KIND |
+  +=======================+==========+======+
+  | ``u_mem_luma_h0_r1``  | 5        | and  |
+  +-----------------------+----------+------+
+  | ``u_mem_chroma_h0_1`` | 7        | or1  |
+  +-----------------------+----------+------+
+  | ``u_mem_gain_h0``     | 8        | and0 |
+  +-----------------------+----------+------+
+  | ``u_mem_win_h1_b2``   | 11       | or0  |
+  +-----------------------+----------+------+
+  | ``u_mem_chroma_h1_0`` | 14       | and1 |
+  +-----------------------+----------+------+
+  | ``u_mem_gain_h1``     | 16       | or   |
+  +-----------------------+----------+------+
+
+  The run takes the configuration of the bist case and sends no packet,
+  because the shorts corrupt the tiles that pass through those macros. A BIST
+  is requested on an idle core. The input must be held for exactly 10,248
+  cycles, and the BIST must end with done, the six fail bits above set and the
+  other ten clear. Once the request has fallen, ``BIST_STATUS`` must read all
+  zeros.
 
 Rules the bench assumes
 -----------------------
@@ -216,8 +270,8 @@ values.
 - After a core reset, ``s_axis_tready`` and ``m_axis_tvalid`` stay low for at
   least the 4 edges that the reset synchroniser and the set request take. The
   source offers a beat and the sink is ready from the first edge on.
-- A BIST holds the input for at least 5,120 cycles: ten March C- operations on
-  256 words, for two halves in turn.
+- A BIST holds the input for at least 10,240 cycles: ten March C- operations on
+  256 words, for two halves and two backgrounds in turn.
 - A tile already loaded when a BIST request is taken is processed and sent
   before the BIST starts.
 - In ring_config the commit is aimed from the first output beat of tile 2,
@@ -229,46 +283,61 @@ Results
 -------
 
 Against the current RTL (``SAD_COLUMNS`` = 9, cases generated for 9 columns),
-with Verilator 5.046 on this machine:
+with Verilator 5.046 on this machine, from the sign-off bench check run with
+four jobs:
 
 +--------------+---------------+-----------+-----------+-----------------------------------+
 | Run          | Tiles checked | Simulated | Wall time | Result                            |
 +==============+===============+===========+===========+===================================+
-| workload     | 8             | 180.5 us  | 0.21 s    | pass, ``FIGURE tile_cycles 2048`` |
+| workload     | 8             | 180.5 us  | 0.25 s    | pass, ``FIGURE tile_cycles 2048`` |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| backpressure | 6             | 415.3 us  | 0.33 s    | pass                              |
+| backpressure | 6             | 415.3 us  | 0.43 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| gaps         | 6             | 226.6 us  | 0.30 s    | pass                              |
+| gaps         | 6             | 226.6 us  | 0.35 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| malformed    | 3             | 136.5 us  | 0.20 s    | pass                              |
+| malformed    | 3             | 136.5 us  | 0.19 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| reset_core   | 4 (2 lost)    | 248.9 us  | 0.27 s    | pass                              |
+| reset_core   | 4 (2 lost)    | 248.9 us  | 0.37 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| reset_ring   | 6             | 149.8 us  | 0.16 s    | pass                              |
+| reset_ring   | 6             | 149.8 us  | 0.27 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| reset_tap    | 4             | 180.5 us  | 0.23 s    | pass                              |
+| reset_tap    | 4             | 226.6 us  | 0.31 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| ring_config  | 6             | 149.8 us  | 0.20 s    | pass                              |
+| ring_config  | 6             | 149.8 us  | 0.23 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| corners      | 6             | 149.8 us  | 0.16 s    | pass                              |
+| corners      | 6             | 149.8 us  | 0.19 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| two_frames   | 12            | 257.3 us  | 0.39 s    | pass                              |
+| two_frames   | 12            | 257.3 us  | 0.50 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| bist         | 3             | 391.1 us  | 0.32 s    | pass                              |
+| bist         | 3             | 540.6 us  | 0.52 s    | pass                              |
++--------------+---------------+-----------+-----------+-----------------------------------+
+| bist_short   | none          | 99.7 us   | 0.16 s    | pass, fail bits 0xA4D0            |
 +--------------+---------------+-----------+-----------+-----------------------------------+
 
-The eleven runs take about 2.7 s together. Building the bench with the RTL
-takes longer than the runs and is not included. Several runs end on the same
+The twelve runs take about 3.7 s together (the sign-off figure
+``rtl_simulation_s`` gave 3.665 s). Building the bench with the RTL takes
+longer than the runs and is not included. Several runs end on the same
 cycle because tiles start only on the 2,048-cycle periods of the engine timer.
 
-With all eleven runs, the sign-off coverage check measured 99.4% of the RTL's
-lines and 99.0% of its branches. The mutant check caught 29 of 30 mutants
-drawn over all modules and 18 of 20 in control logic (one more was proved
+With the eleven runs before bist_short, on the RTL before the alternating
+background, the sign-off coverage check measured 99.4% of the RTL's lines and
+99.0% of its branches. The mutant check caught 29 of 30 mutants drawn over all
+modules and 18 of 20 in control logic (one more was proved
 equivalent and replaced). That run left three survivors. The BIST
 wait-counter mutant changes the length of a BIST, which the specification now
 gives exactly, so the bist run checks it; the mutant check repeated after that
 caught 29 of 30 and 19 of 20, and the wait-counter mutant failed the bist run.
-The other two, and why no run catches them:
+
+The RTL with two pattern nets and the alternating background moved the draw in
+the BIST controller and the wrappers. With bist_short shorting three macros by
+symmetric shorts only (and, or), the mutant check caught 28 of 30 and 19 of 20.
+The new survivor was the compare term of ``u_mem_chroma_h1_0`` for odd bits
+expected high (``~&dout_odd`` stuck at 1, as the mutant file names it). The
+bist run passed with it, so it can only hide a mismatch, and that macro's wired
+OR is seen by the other terms alone. bist_short then took the six shorts of its
+table, each one-sided short seen by one term alone, and the repeated check
+caught 29 of 30 and 19 of 20 with the odd-bit mutant failing bist_short. The
+other two survivors are those below, and why no run catches them:
 
 +-----------------------------------------------------------------------------------+----------------------------------------------------------------------------------------------------------------------------------------------+
 | Mutant                                                                            | Why it survives                                                                                                                              |
@@ -278,11 +347,14 @@ The other two, and why no run catches them:
 | set receiver copies while its acknowledge is high (core side of the set crossing) | the sender never changes the held data while its request is high, so the extra copies load the same set                                      |
 +-----------------------------------------------------------------------------------+----------------------------------------------------------------------------------------------------------------------------------------------+
 
-Coverage left unreached: the then-arm of the texture gain product for
-``TEX_SLOPE`` of 128 or more (no case uses such a set), the BIST compare
-mismatch in the three memory wrappers (no memory fault is injected), the
-``test_mode`` bypass of the reset synchronisers, and the default arm of a
-case statement in the BIST controller.
+With the twelve runs, on the RTL with the alternating background, the
+sign-off coverage check measured 99.8% of the lines (1,291 of 1,293) and 99.5%
+of the branches (579 of 582). Coverage left unreached: the then-arm of the
+texture gain product for ``TEX_SLOPE`` of 128 or more (no case uses such a
+set), the ``test_mode`` bypass of the reset synchronisers, and the default arm
+of a case statement in the BIST controller. The BIST compare mismatch, which
+the eleven runs left unreached in all three memory wrappers, is reached by
+bist_short.
 
 Each group of checks was seen to fail once on a deliberately wrong design: a
 behavioural stand-in of the top that replays the expected files was given one
@@ -297,8 +369,6 @@ Not checked yet
 
 - Scan and the capture and shift modes. ``test_mode`` and ``scan_en`` stay 0,
   and ``scan_out`` is not read.
-- A BIST that finds a fault. No run injects a memory fault, so the fail bits
-  are only seen at zero.
 - The reload of the default set by a core reset after a ring reset. Only
   reset_tap runs with the defaults as set 0, and there the reload cannot be
   told apart from the set already held.
@@ -309,6 +379,13 @@ Not checked yet
   and bit 3 (BIST running) only around the BISTs.
 - A ring frame cut by ``ring_rst_n`` other than the commit frames of
   reset_ring, and ring frames sent while the reset synchroniser releases.
+- Memory faults other than a short of read data bits 0 and 1. The shorts sit
+  on the read path of the models, so a bit line short that changes the stored
+  data, a short between other bits, and a fault found only by the solid
+  background (a stuck bit, an address fault) are not injected in the bench.
+  The netlist BIST adds one stuck read bit.
+- Ten of the 16 wrappers never see a mismatch, so a compare term blind in one
+  of them alone passes every run.
 
 Netlist simulations
 -------------------
@@ -436,15 +513,18 @@ Memory BIST
 ``scripts/bist_netlist.py`` runs ``tb/netlist/bist_tb.sv`` on the netlist in
 functional mode, with the clocks and resets of the reset check. After the
 release the TAP goes to Run-Test/Idle, loads ``BIST_CTRL`` (1000), and shifts
-a 1 into it. After 5,120 ``clk`` cycles it loads ``BIST_STATUS`` (1001) and
+a 1 into it. After 10,240 ``clk`` cycles it loads ``BIST_STATUS`` (1001) and
 reads the 17 bits, up to 20 times, until ``done`` is 1. Every IR scan must
 capture 0101, ``BIST_CTRL`` must capture 0, and fail bits read while ``done``
-is low must be 0. A run passes with ``done`` at 1 and all 16 fail bits at 0.
+is low must be 0. A run passes with ``done`` at 1, all 16 fail bits at 0 and
+no unknown bit in the last read.
 
 A second run, in parallel, forces bit 17 of ``A_DOUT`` of the model of
 ``u_mem_luma_h0_r1`` to 0 for the whole run (``--fault MACRO:BIT:VALUE`` chooses
 another). It passes only when ``done`` is 1 and exactly that macro's fail bit
-(5) is set.
+(5) is set. A third run shorts read data bits 0 and 1 of the model of
+``u_mem_chroma_h1_0`` as a wired AND (``--short MACRO`` chooses another) and
+expects its fail bit (14) alone.
 
 +-----------+---------+------------------------+--------+
 | Run       | Request | ``BIST_STATUS`` (16:0) | Result |
@@ -456,7 +536,27 @@ another). It passes only when ``done`` is 1 and exactly that macro's fail bit
 
 Both netlists give this table, with the status read at 44.9 us. The first
 read already showed ``done``, so the BIST's own length is not measured here.
-The two runs take 90 to 110 s together.
+The two runs take 90 to 110 s together. Both netlists were taken before the
+BIST gained the alternating background.
+
+With the alternating background, the three runs were made on the synthesised
+netlist of the flow (``1_2_yosys.v``) only. Each read ``done`` at 1 on its first
+status read, at 83.3 us, and the three take about 100 s together.
+
++-----------+---------+------------------------+--------+
+| Run       | Request | ``BIST_STATUS`` (16:0) | Result |
++===========+=========+========================+========+
+| clean     | 3.26 us | 0_0000_0000_0000_0001  | pass   |
++-----------+---------+------------------------+--------+
+| stuck bit | 3.26 us | 0_0000_0000_0010_0001  | pass   |
++-----------+---------+------------------------+--------+
+| short     | 3.26 us | 0_0100_0000_0000_0001  | pass   |
++-----------+---------+------------------------+--------+
+
+The short is renewed at every read of the model, because Icarus does not
+follow a hierarchical right-hand side of a force. With a single force the
+shorted bits stayed unknown, and the check failed on fail bit 14 read as
+unknown.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~

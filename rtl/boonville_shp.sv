@@ -155,10 +155,10 @@ module boonville_shp #(
   logic        bist_wen;
   logic        bist_ren;
   logic [7:0]  bist_addr;
-  logic        bist_pattern;
+  logic [1:0]  bist_pattern;
   logic [1:0]  bist_compare;
   logic [1:0]  bist_compare_gain;
-  logic        bist_expect;
+  logic [1:0]  bist_expect;
   logic [15:0] bist_fail;
 
   jtag_tap u_jtag_tap (

@@ -18,10 +18,10 @@ module mbist_ctrl (
   output logic       bist_wen,
   output logic       bist_ren,
   output logic [7:0] bist_addr,
-  output logic       bist_pattern,
+  output logic [1:0] bist_pattern,
   output logic [1:0] bist_compare,
   output logic [1:0] bist_compare_gain,
-  output logic       bist_expect
+  output logic [1:0] bist_expect
 );
 
   typedef enum logic [2:0] {
@@ -37,6 +37,7 @@ module mbist_ctrl (
   logic        request_synced;
   logic        armed;          // request seen low since the core reset
   logic        half;
+  logic        background;     // 0 solid, 1 alternating
   logic [2:0]  element;        // March C- element 0..5
   logic        second_op;      // write after read at one address
   logic [1:0]  wait_count;
@@ -46,11 +47,12 @@ module mbist_ctrl (
   logic        two_ops;
   logic        last_addr;
   logic        step_addr;
+  logic        last_pass;
   logic        finish;
   logic        read_valid;
   logic        read_half;
   logic        read_gain;
-  logic        read_expect;
+  logic [1:0]  read_expect;
 
   // REQUEST
   // The synchroniser resets high, so a request left high across a core
@@ -89,6 +91,7 @@ module mbist_ctrl (
   assign last_addr   = descending ? bist_addr == 8'd0 : bist_addr == 8'd255;
   assign step_addr   = !two_ops || second_op;
   assign issue_write = element == 3'd0 || second_op;
+  assign last_pass   = half && background;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -120,7 +123,7 @@ module mbist_ctrl (
           end
         end
         RUN: begin
-          if (step_addr && last_addr && element == 3'd5 && half) begin
+          if (step_addr && last_addr && element == 3'd5 && last_pass) begin
             state      <= DRAIN;
             wait_count <= 2'd1;
           end
@@ -149,16 +152,19 @@ module mbist_ctrl (
     end
   end
 
-  // ADDRESS AND ELEMENT
+  // ADDRESS, ELEMENT AND PASS
   // Element ends at 255 -> 0 and 0 -> 255 wrap through the address step, and
   // the ends where the next element starts at the same address hold it. The
-  // last step of half 1 wraps every counter back to its start value.
+  // passes run half 0 and half 1 with the solid background, then both again
+  // with the alternating one. The last step of the last pass wraps every
+  // counter back to its start value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      half      <= 1'b0;
-      element   <= 3'd0;
-      second_op <= 1'b0;
-      bist_addr <= 8'd0;
+      background <= 1'b0;
+      half       <= 1'b0;
+      element    <= 3'd0;
+      second_op  <= 1'b0;
+      bist_addr  <= 8'd0;
     end else if (issue) begin
       second_op <= two_ops && !second_op;
       if (step_addr) begin
@@ -169,6 +175,9 @@ module mbist_ctrl (
           element <= element == 3'd5 ? 3'd0 : element + 3'd1;
           if (element == 3'd5) begin
             half <= !half;
+            if (half) begin
+              background <= !background;
+            end
           end
         end
       end
@@ -176,13 +185,14 @@ module mbist_ctrl (
   end
 
   // ISSUE
+  // Pattern and expected bit 0 go to the even data bits, bit 1 to the odd ones.
   assign bist_men[0]      = issue && !half;
   assign bist_men[1]      = issue && half;
   assign bist_men_gain[0] = issue && !half && bist_addr[7:6] == 2'b00;
   assign bist_men_gain[1] = issue && half && bist_addr[7:6] == 2'b00;
   assign bist_wen         = issue && issue_write;
   assign bist_ren         = issue && !issue_write;
-  assign bist_pattern     = element[0];
+  assign bist_pattern     = {element[0] ^ background, element[0]};
   assign bist_clear       = state == ENTRY && wait_count == 2'd0;
   assign bist_running     = bist_en;
   assign bist_hold        = state != IDLE;
@@ -195,15 +205,15 @@ module mbist_ctrl (
       read_valid        <= 1'b0;
       read_half         <= 1'b0;
       read_gain         <= 1'b0;
-      read_expect       <= 1'b0;
+      read_expect       <= 2'b00;
       bist_compare      <= 2'b00;
       bist_compare_gain <= 2'b00;
-      bist_expect       <= 1'b0;
+      bist_expect       <= 2'b00;
     end else begin
       read_valid        <= bist_ren;
       read_half         <= half;
       read_gain         <= bist_addr[7:6] == 2'b00;
-      read_expect       <= !element[0];
+      read_expect       <= ~bist_pattern;
       bist_compare[0]   <= read_valid && !read_half;
       bist_compare[1]   <= read_valid && read_half;
       bist_compare_gain <= {read_valid && read_half && read_gain, read_valid && !read_half && read_gain};

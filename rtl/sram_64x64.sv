@@ -19,14 +19,16 @@ module sram_64x64 (
   input  logic        bist_wen,
   input  logic        bist_ren,
   input  logic [5:0]  bist_addr,
-  input  logic        bist_pattern,
+  input  logic [1:0]  bist_pattern,
   input  logic        bist_compare,
-  input  logic        bist_expect,
+  input  logic [1:0]  bist_expect,
   input  logic        bist_clear,
   output logic        bist_fail
 );
 
   logic [63:0] macro_dout;
+  logic [31:0] dout_even;
+  logic [31:0] dout_odd;
   logic        mismatch;
   logic        access;
 
@@ -48,7 +50,7 @@ module sram_64x64 (
     .A_BIST_WEN  (bist_wen),
     .A_BIST_REN  (bist_ren),
     .A_BIST_ADDR (bist_addr),
-    .A_BIST_DIN  ({64{bist_pattern}}),
+    .A_BIST_DIN  ({32{bist_pattern}}),
     .A_BIST_BM   ({64{1'b1}})
   );
 
@@ -59,7 +61,16 @@ module sram_64x64 (
   end
 
   // BIST COMPARE
-  assign mismatch = bist_expect ? ~&dout : |dout;
+  // Bit 0 of the pattern and the expected value is for the even data bits,
+  // bit 1 for the odd ones.
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      dout_even[i] = dout[2 * i];
+      dout_odd[i]  = dout[2 * i + 1];
+    end
+  end
+
+  assign mismatch = (bist_expect[0] ? ~&dout_even : |dout_even) || (bist_expect[1] ? ~&dout_odd : |dout_odd);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

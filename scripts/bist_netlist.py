@@ -20,14 +20,18 @@ FAIL_BITS = {
 STATUS_LINE = re.compile(r"^BIST STATUS ([01xz]{17}) at ([\d.]+) ns$")
 REQUEST_LINE = re.compile(r"^BIST request at ([\d.]+) ns, BIST_CTRL captured (\S)$")
 FAULT = re.compile(r"^(\w+):(\d+):([01])$")
+CORE = "i_SRAM_1P_behavioral_bm_bist"
 
 
 def parse_arguments():
     parser = argparse.ArgumentParser(
-        description="Memory BIST through the TAP on the netlist, once clean and once with a stuck read bit in one macro.")
+        description="Memory BIST through the TAP on the netlist: clean, with a stuck read bit in one macro, "
+                    "and with read bits 0 and 1 of another macro shorted.")
     parser.add_argument("--netlist", required=True, help="Verilog netlist, or an OpenROAD database")
     parser.add_argument("--fault", default="u_mem_luma_h0_r1:17:0",
                         help="MACRO:BIT:VALUE, a read data bit of one macro held at VALUE in the second run")
+    parser.add_argument("--short", default="u_mem_chroma_h1_0",
+                        help="MACRO whose read data bits 0 and 1 are shorted as a wired AND in the third run")
     parser.add_argument("--work", default=os.path.join(netlist_sim.ROOT, "build", "sims", "bist_netlist"))
     return parser.parse_args()
 
@@ -45,6 +49,22 @@ def fault_module(work, fault):
     with open(path, "w") as handle:
         handle.write("module stuck_bit;\n")
         handle.write(f"  initial force bist_tb.dut.\\{macro}.u_macro .A_DOUT[{bit}] = 1'b{value};\n")
+        handle.write("endmodule\n")
+    return path, FAIL_BITS[macro]
+
+
+def short_module(work, macro):
+    """A third top that ties read data bits 0 and 1 of one macro's model together as a wired AND."""
+    if macro not in FAIL_BITS:
+        raise netlist_sim.SimulationError(f"short '{macro}' is not a known macro")
+    width = 48 if "chroma" in macro else 64
+    core = f"bist_tb.dut.\\{macro}.u_macro .{CORE}"
+    path = os.path.join(work, "short_bits.v")
+    with open(path, "w") as handle:
+        handle.write("module short_bits;\n")
+        # Icarus does not follow a hierarchical right-hand side of a force, so the force is renewed at each read.
+        handle.write(f"  always @({core}.dr_r)\n")
+        handle.write(f"    force {core}.A_DOUT = {{{core}.dr_r[{width - 1}:2], {{2{{&{core}.dr_r[1:0]}}}}}};\n")
         handle.write("endmodule\n")
     return path, FAIL_BITS[macro]
 
@@ -74,6 +94,8 @@ def judge(lines, expected_fail_bits):
         if bits[0] == "0" and fail_bits:
             problems.append(f"fail bits {sorted(fail_bits)} read while done is low at {found.group(2)} ns")
     last = statuses[-1].group(1)[::-1]
+    if set(last) - {"0", "1"}:
+        problems.append(f"unknown bits in the last BIST_STATUS read {statuses[-1].group(1)}")
     if last[0] != "1":
         problems.append(f"done never read as 1 (last read {last[0]} at {statuses[-1].group(2)} ns)")
     fail_bits = {bit for bit in range(1, 17) if last[bit] != "0"}
@@ -88,13 +110,15 @@ def main():
         work = netlist_sim.work_folder(arguments.work)
         netlist = netlist_sim.verilog_netlist(os.path.abspath(arguments.netlist), work)
         stuck, fault_bit = fault_module(work, arguments.fault)
+        short, short_bit = short_module(work, arguments.short)
         sources = [os.path.join(netlist_sim.ROOT, "tb", "netlist", "bist_tb.sv"), netlist]
         sources += netlist_sim.cell_models(work) + netlist_sim.memory_models()
         runs = {
             "clean": (sources, ["bist_tb"], set()),
             "fault": (sources + [stuck], ["bist_tb", "stuck_bit"], {fault_bit}),
+            "short": (sources + [short], ["bist_tb", "short_bits"], {short_bit}),
         }
-        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
             futures = {name: pool.submit(run, work, name, run_sources, tops)
                        for name, (run_sources, tops, _) in runs.items()}
             results = {name: future.result() for name, future in futures.items()}
@@ -106,7 +130,11 @@ def main():
     failed = 0
     for name, (_, _, expected) in runs.items():
         lines, build_seconds, run_seconds = results[name]
-        what = "no fault" if name == "clean" else f"{arguments.fault} (fail bit {fault_bit})"
+        what = {
+            "clean": "no fault",
+            "fault": f"{arguments.fault} (fail bit {fault_bit})",
+            "short": f"{arguments.short} bits 0 and 1 wired AND (fail bit {short_bit})",
+        }[name]
         statuses = [line for line in lines if line.startswith("BIST STATUS")]
         print(f"{name}: {what}, build {build_seconds:.0f} s, run {run_seconds:.0f} s")
         for line in [line for line in lines if line.startswith("BIST request")] + statuses[-1:]:

@@ -11,8 +11,8 @@ module boonville_tb;
   localparam int TILE_CYCLES = 2048;
   localparam int GAIN_SECTION = 380;
   localparam int CHROMA_SECTION = 842;
-  localparam int BIST_MIN_CYCLES = 5120;           // 10 March C- operations x 256 words x 2 halves
-  localparam int BIST_HOLD_CYCLES = 5128;          // input held for a BIST from an idle core
+  localparam int BIST_MIN_CYCLES = 10240;          // 10 March C- operations x 256 words x 2 halves x 2 backgrounds
+  localparam int BIST_HOLD_CYCLES = 10248;         // input held for a BIST from an idle core
   localparam int FIRST_BEAT_LATENCY = 482;         // tile start to first output beat, estimate for aiming only
 
   localparam real RING_PERIOD = 40.0;
@@ -226,7 +226,8 @@ module boonville_tb;
     string base;
     int lines;
     int last;
-    base = {"tests/cases/", test_name};
+    // bist_short sends no packet and takes only the configuration of the bist case
+    base = {"tests/cases/", test_name == "bist_short" ? "bist" : test_name};
 
     for (int i = 0; i < MAX_IN_BEATS; i++)
       in_beats[i] = 66'h1 << 65;
@@ -945,19 +946,67 @@ module boonville_tb;
     end
   endtask
 
-  task automatic bist_wait_pass(input int scans);
+  task automatic bist_wait_result(input int scans, input logic [15:0] expected);
     logic [16:0] value;
     for (int i = 0; i < scans; i++) begin
       bist_read(value);
       if (value[0]) begin
-        if (value[16:1] != 0)
-          fail($sformatf("BIST fail bits %04h", value[16:1]));
-        $display("tb: BIST done, no fails, at %0.1f ns", $realtime);
+        if (value[16:1] != expected)
+          fail($sformatf("BIST fail bits %04h, expected %04h", value[16:1], expected));
+        $display("tb: BIST done, fail bits %04h, at %0.1f ns", value[16:1], $realtime);
         return;
       end
     end
     fail($sformatf("BIST not done after %0d status scans", scans));
   endtask
+
+  task automatic bist_wait_pass(input int scans);
+    bist_wait_result(scans, 16'h0000);
+  endtask
+
+  // Fail bits of the wrappers that +dout_short names, in BIST_STATUS order from bit 1
+  function automatic logic [15:0] shorted_macros();
+    string wrappers[16] = '{
+      "u_mem_win_h0_b0", "u_mem_win_h0_b1", "u_mem_win_h0_b2", "u_mem_luma_h0_r0",
+      "u_mem_luma_h0_r1", "u_mem_chroma_h0_0", "u_mem_chroma_h0_1", "u_mem_gain_h0",
+      "u_mem_win_h1_b0", "u_mem_win_h1_b1", "u_mem_win_h1_b2", "u_mem_luma_h1_r0",
+      "u_mem_luma_h1_r1", "u_mem_chroma_h1_0", "u_mem_chroma_h1_1", "u_mem_gain_h1"};
+    string shorts;
+    string entry;
+    string kind;
+    int start;
+    int colon;
+    logic [15:0] found = '0;
+    bit known;
+    if (!$value$plusargs("dout_short=%s", shorts))
+      return found;
+    start = 0;
+    for (int i = 0; i <= shorts.len(); i++) begin
+      if (i == shorts.len() || shorts[i] == ",") begin
+        entry = shorts.substr(start, i - 1);
+        start = i + 1;
+        colon = -1;
+        for (int c = 0; c < entry.len(); c++)
+          if (entry[c] == ":")
+            colon = c;
+        if (colon < 1)
+          fail({"short not NAME:KIND: ", entry});
+        kind = entry.substr(colon + 1, entry.len() - 1);
+        if (!(kind inside {"and", "or", "and0", "and1", "or0", "or1"}))
+          fail({"unknown short kind: ", entry});
+        known = 1'b0;
+        for (int k = 0; k < 16; k++) begin
+          if (wrappers[k] == entry.substr(0, colon - 1)) begin
+            found[k] = 1'b1;
+            known = 1'b1;
+          end
+        end
+        if (!known)
+          fail({"no memory wrapper named in ", entry});
+      end
+    end
+    return found;
+  endfunction
 
   // Scans that pass through Pause and Exit2, and scans with no Shift state at all.
   task automatic tap_paused_scans();
@@ -1493,7 +1542,7 @@ module boonville_tb;
     check_final_status();
   endtask
 
-  task automatic bist_from_idle();
+  task automatic bist_from_idle(input logic [15:0] expected_fails);
     int falls;
     longint held;
     wait_cycles(200);
@@ -1506,7 +1555,7 @@ module boonville_tb;
     $display("tb: BIST from an idle core held the input for %0d cycles", held);
     if (held != longint'(BIST_HOLD_CYCLES))
       fail($sformatf("BIST from an idle core held the input for %0d cycles, expected %0d", held, BIST_HOLD_CYCLES));
-    bist_wait_pass(10);
+    bist_wait_result(10, expected_fails);
     bist_request(1'b0);
     bist_expect_idle(1, "the request fell");
   endtask
@@ -1562,7 +1611,22 @@ module boonville_tb;
     drain();
 
     // BIST from an idle core, timed at the input
-    bist_from_idle();
+    bist_from_idle(16'h0000);
+    check_final_status();
+  endtask
+
+  task automatic run_bist_short();
+    logic [15:0] shorted;
+    logic [16:0] value;
+    shorted = shorted_macros();
+    if (shorted == 0)
+      fail("no shorted macro given (+dout_short)");
+    $display("tb: read data bits 0 and 1 shorted in the macros of fail bits %04h", shorted);
+
+    bist_from_idle(shorted);
+    bist_read(value);
+    if (value != 0)
+      fail($sformatf("BIST_STATUS reads %05h with done low", value));
     check_final_status();
   endtask
 
@@ -1609,6 +1673,7 @@ module boonville_tb;
       "reset_ring": run_reset_ring();
       "reset_tap": run_reset_tap();
       "bist": run_bist();
+      "bist_short": run_bist_short();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -8,7 +8,7 @@ module bist_tb;
   localparam real RING_RELEASE_NS = 1010.0;
   localparam real CORE_RELEASE_NS = 1103.0;
   localparam real TAP_RELEASE_NS = 1237.0;
-  localparam real BIST_WAIT_NS = 5120 * CLK_PERIOD;    // 2 x 2,560 operation cycles
+  localparam real BIST_WAIT_NS = 10240 * CLK_PERIOD;   // 2 backgrounds x 2 halves x 2,560 operation cycles
   localparam int STATUS_READS = 20;
 
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
