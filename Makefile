@@ -81,7 +81,7 @@ grid-check:
 ci-function:
 	python3 model/test_model.py
 	python3 model/gen_cases.py --check
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-function
 
 ci-flow: place early check-targets
 

@@ -9,7 +9,7 @@ import odb
 # SIZES (um)
 KEEPOUT = 250.0           # south-west corner of the core
 CHANNEL = 80.0            # between the outer and the inner macro rows
-EAST_LOGIC = 180.0        # packer strip east of the chroma pairs
+EAST_LOGIC = 300.0        # packer strip east of the chroma pairs
 HALO = 5.0                # hard halo around every macro
 PIN_STRIP = 20.0          # low-density strip along each macro pin edge
 PIN_STRIP_DENSITY = 40.0  # percent

@@ -1,9 +1,10 @@
-# Metal2 is crowded by the cells' pins, and detailed routing runs far quicker
-# with it held back in global routing. TopMetal1 is the only layer that
+# Metal2 is crowded by the cells' pins and is held back most. The packer strip
+# east of the chroma pairs overflowed with heavier adjustments (0.65 on Metal2,
+# 0.5 on Metal3), so the others are light. TopMetal1 is the only layer that
 # crosses the macro rows north to south, so it keeps its full capacity.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0.0
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1

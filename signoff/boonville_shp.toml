@@ -74,6 +74,11 @@ output_ns = [0.0, 2.0]
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["u_config_regs.*"]
+to = ["scan_out"]
+reason = "a ring-domain flop ends a scan chain; scan_out is only strobed in shift mode, at the shift clock"
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_config_core.set_valid", "u_config_core.u_set_rx.ack", "u_config_core.u_status_tx.request", "u_config_regs.u_set_tx.request", "u_config_regs.u_status_rx.ack", "u_jtag_tap.bist_request", "u_mbist_ctrl.bist_done"]
 reason = "four-phase handshake requests and acknowledges, the BIST start and done flags, each through a two-flop synchroniser"
@@ -105,11 +110,6 @@ scheme = "qualified"
 from = ["u_mem_*.bist_fail"]
 reason = "fail flags stop changing before the done flag rises; the TAP reads them masked by the synchronised done flag"
 
-[[crossing]]
-scheme = "other"
-from = ["u_config_regs.u_status_rx.data"]
-to = ["scan_out"]
-reason = "a ring-domain flop ends a scan chain; scan_out is only strobed in shift mode, at the shift clock"
 
 # STRUCTURE
 [[allow]]
