@@ -284,38 +284,38 @@ Results
 
 Against the current RTL (``SAD_COLUMNS`` = 9, cases generated for 9 columns),
 with Verilator 5.046 on this machine, from the sign-off bench check run with
-four jobs:
+three jobs:
 
 +--------------+---------------+-----------+-----------+-----------------------------------+
 | Run          | Tiles checked | Simulated | Wall time | Result                            |
 +==============+===============+===========+===========+===================================+
-| workload     | 8             | 180.5 us  | 0.25 s    | pass, ``FIGURE tile_cycles 2048`` |
+| workload     | 8             | 180.5 us  | 0.36 s    | pass, ``FIGURE tile_cycles 2048`` |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| backpressure | 6             | 415.3 us  | 0.43 s    | pass                              |
+| backpressure | 6             | 415.3 us  | 0.50 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| gaps         | 6             | 226.6 us  | 0.35 s    | pass                              |
+| gaps         | 6             | 226.6 us  | 0.37 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
 | malformed    | 3             | 136.5 us  | 0.19 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| reset_core   | 4 (2 lost)    | 248.9 us  | 0.37 s    | pass                              |
+| reset_core   | 4 (2 lost)    | 248.9 us  | 0.35 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
 | reset_ring   | 6             | 149.8 us  | 0.27 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
 | reset_tap    | 4             | 226.6 us  | 0.31 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| ring_config  | 6             | 149.8 us  | 0.23 s    | pass                              |
+| ring_config  | 6             | 149.8 us  | 0.25 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| corners      | 6             | 149.8 us  | 0.19 s    | pass                              |
+| corners      | 6             | 149.8 us  | 0.22 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| two_frames   | 12            | 257.3 us  | 0.50 s    | pass                              |
+| two_frames   | 12            | 257.3 us  | 0.37 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
-| bist         | 3             | 540.6 us  | 0.52 s    | pass                              |
+| bist         | 3             | 540.6 us  | 0.64 s    | pass                              |
 +--------------+---------------+-----------+-----------+-----------------------------------+
 | bist_short   | none          | 99.7 us   | 0.16 s    | pass, fail bits 0xA4D0            |
 +--------------+---------------+-----------+-----------+-----------------------------------+
 
-The twelve runs take about 3.7 s together (the sign-off figure
-``rtl_simulation_s`` gave 3.665 s). Building the bench with the RTL takes
+The twelve runs take about 3.9 s together (the sign-off figure
+``rtl_simulation_s`` gave 3.85 s). Building the bench with the RTL takes
 longer than the runs and is not included. Several runs end on the same
 cycle because tiles start only on the 2,048-cycle periods of the engine timer.
 
@@ -337,15 +337,46 @@ bist run passed with it, so it can only hide a mismatch, and that macro's wired
 OR is seen by the other terms alone. bist_short then took the six shorts of its
 table, each one-sided short seen by one term alone, and the repeated check
 caught 29 of 30 and 19 of 20 with the odd-bit mutant failing bist_short. The
-other two survivors are those below, and why no run catches them:
+other two survivors are listed below. We analysed both against the
+specification and found no legal stimulus under which either changes a port,
+so we take both as equivalent and have added no test for them.
 
-+-----------------------------------------------------------------------------------+----------------------------------------------------------------------------------------------------------------------------------------------+
-| Mutant                                                                            | Why it survives                                                                                                                              |
-+===================================================================================+==============================================================================================================================================+
-| block cache requests allowed up to slot cycle 28 instead of 60 (block matcher)    | the sharpener's luma reads follow a fixed schedule, so the cache gets its reads before cycle 28 in every slot and the output does not change |
-+-----------------------------------------------------------------------------------+----------------------------------------------------------------------------------------------------------------------------------------------+
-| set receiver copies while its acknowledge is high (core side of the set crossing) | the sender never changes the held data while its request is high, so the extra copies load the same set                                      |
-+-----------------------------------------------------------------------------------+----------------------------------------------------------------------------------------------------------------------------------------------+
++----------------------------------------------------------+------------------------------------------------------------------------------+
+| Mutant                                                   | Why no port sees it                                                          |
++==========================================================+==============================================================================+
+| block cache request dropped at its first grant from slot | The engine clocks share one enable, so the sharpener's luma read schedule    |
+| cycle 28 on instead of 60 (block matcher, bit 5 of the   | keeps a fixed relation to the slot cycle through stalls and after a core     |
+| constant 60 inverted)                                    | reset. The free cycles of each luma macro fall at the same slot cycles in    |
+|                                                          | every slot, and the eighth grant of each macro comes at c = 22 at the        |
+|                                                          | latest. No request is still open at c = 28, so the narrower window never     |
+|                                                          | drops one.                                                                   |
++----------------------------------------------------------+------------------------------------------------------------------------------+
+| set receiver copies while its acknowledge is high (core  | The ring side loads the transfer register only with its request low in the   |
+| side of the set crossing, ``!ack`` stuck at 1)           | cycle before, and after a ring reset only after the reset synchroniser and   |
+|                                                          | the 4-cycle hold-off. The request has then been low for at least one         |
+|                                                          | ``ring_clk`` period (40 ns), while the synchronised request falls within two |
+|                                                          | ``clk`` edges (15 ns) of the request. Every extra copy therefore takes the   |
+|                                                          | data of the first, and the applied set, ``set_valid`` and the acknowledge    |
+|                                                          | are unchanged. The argument needs a ``ring_clk`` period longer than two      |
+|                                                          | ``clk`` periods, which the specified clocks give.                            |
++----------------------------------------------------------+------------------------------------------------------------------------------+
+
+Both arguments were checked in simulation with a copy of the bench that
+monitors internal signals of the design. The bench itself may not reach inside
+the design, so the monitor is not part of the repository. Over the twelve runs
+it counted 32,976 cache grants in 2,060 loaded slots. The last grant of a slot
+came at c = 22, and none at c = 28 or later. The transfer register of the set
+crossing was loaded 34 times, never while the core's synchronised request was
+high. In all 476 cycles with the synchronised request and the acknowledge both
+high, the held data equalled the applied set. The shortest time from a fall of
+the synchronised request to the next load was 111 ns, after the core reset of
+reset_core. The mutant check did not prove either mutant equivalent, so the
+equivalence rests on this analysis and these runs, not on a proof.
+
+The last sign-off run of the lock, design, bench, mutant and coverage checks
+with three jobs, on the current RTL and bench, passed all five. Its mutant
+check caught 29 of 30 mutants over all modules and 19 of 20 in control logic
+(one more proved equivalent), with survivors 22 and 90 as above.
 
 With the twelve runs, on the RTL with the alternating background, the
 sign-off coverage check measured 99.8% of the lines (1,291 of 1,293) and 99.5%
@@ -386,6 +417,9 @@ Not checked yet
   The netlist BIST adds one stuck read bit.
 - Ten of the 16 wrappers never see a mismatch, so a compare term blind in one
   of them alone passes every run.
+- Mutant survivors 22 (block cache request window) and 90 (set receiver
+  copying while its acknowledge is high). Neither changes a port under the
+  specified clocks, as shown under Results, so no run can catch them.
 
 Netlist simulations
 -------------------
