@@ -8,3 +8,15 @@ set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0.0
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# The tree builder puts a spacing rule on its root nets. With any rule left,
+# the router drops it one net at a time, 30 congestion iterations apart, and
+# does not finish, so every rule is taken off.
+set rule_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rule_nets
+  }
+}
+utl::info FLW 950 "Took the non-default rule off $rule_nets nets"
