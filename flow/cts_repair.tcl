@@ -28,7 +28,7 @@ foreach name $::macro_clock_pins {
   }
   set parent_net [[$leaf_buffer findITerm A] getNet]
 
-  set buffer [odb::dbInst_create $block $clock_buffer "macro_clock_[string map {. _} $wrapper]"]
+  set buffer [odb::dbInst_create $block $clock_buffer "macro_clock_buffer_[string map {. _} $wrapper]"]
   set net [odb::dbNet_create $block "macro_clock_[string map {. _} $wrapper]"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent_net

@@ -20,3 +20,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 950 "Took the non-default rule off $rule_nets nets"
+
+# REPAIR AFTER GLOBAL ROUTING
+# With overflow left in the packer strip, each incremental route after a
+# repair ran for over 25 minutes on one thread (run 14). Repair and antenna
+# diodes wait for the routed database: antennas in the detailed-route step,
+# slew and timing by ECO.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+set ::env(SKIP_ANTENNA_REPAIR) 1
