@@ -638,6 +638,38 @@ With about 0.8 mm2 of standard cells after the tree and repair, the core is
 of 2,880 x 1,440 um for the trial floorplan and fix it at RTL freeze from the
 measured cell area.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ec39b98, which adds the alternating BIST
+background (DR-16). Later RTL changes need a reason from a report, a review
+or a failing test.
+
++----------------------------------------------------+----------------------+
+| Figure (run 14)                                    | Value                |
++====================================================+======================+
+| Synthesised cells, with ABC's buffers              | 90,050               |
++----------------------------------------------------+----------------------+
+| Placed cells without buffers, scan flops included  | 50,535, 0.825 mm2    |
++----------------------------------------------------+----------------------+
+| Placed and repaired, with buffers                  | 59,179, 0.935 mm2    |
++----------------------------------------------------+----------------------+
+| After the tree and hold repair (global route)      | 0.981 mm2            |
++----------------------------------------------------+----------------------+
+
+The tree, its repair and 399 hold buffers add 5% to the placed area, and
+buffering and repair add 19% to the unbuffered cells. At 52% the core less the
+keep-out is (0.981 + 1.316) / 0.52 = 4.418 mm2, so the core is 4.480 mm2. With
+the trial floorplan's margins (121 um east and west, 61 um north and south) a
+die twice as wide as tall keeps the core at 2:1 too:
+
+- core 2,993 x 1,497 um
+- die about 3,236 x 1,618 um
+
+Run 14 still used the trial core of 2,880 x 1,440 um, at 56.2% by this
+definition after global routing. The next layout pass moves to the derived
+outline.
+
 The SRAMs stand in two fields of two rows, along the north and the south edges,
 and the logic runs in a central spine from west to east. Every macro's pins are
 on one long edge on Metal2, so every row faces a logic channel with that edge.

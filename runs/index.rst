@@ -42,3 +42,10 @@ fill.
 | 11  | d6a6839  | placement, repaired   | -0.504 | -0.754  | -0.423  |          |     | 877,925   | Grid via stacks and the global   |
 |     |          | (new grid)            |        |         |         |          |     |           | route overflow                   |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 12  | b253841  | placement, repaired,  | -0.243 | -4.255  | -0.226  |          |     | 927,300   | Long wires, macro clock pins and |
+|     |          | and tree              |        |         |         |          |     |           | the clock trunk rule             |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 13  | c69033b  | global route of run   |        |         |         | 104 at   |     |           | Long wires, macro clock pins and |
+|     |          | 12's tree, seven      |        |         |         | best     |     |           | the clock trunk rule             |
+|     |          | variants              |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

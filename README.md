@@ -15,33 +15,38 @@ The picture is the placed design of run 5 (cell and macro outlines, the
 TopMetal1 grid with its edge bars and tap pins, and the keep-out at the
 south-west corner).
 
-**The block is not signed off.** It is placed and has a clock tree, but global
-routing has not converged yet, so there is no GDS and no whole sign-off run.
-The open items are listed at the end of this file.
+**The block is not signed off.** Run 14 has placed it, built the clock tree and
+routed it globally with the RTL at freeze. Detailed routing, GDS and a whole
+`signoff run` had not finished when these figures were taken. The open items
+are listed at the end of this file.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.504 ns on one unbuffered wire (`box_sum[11]`), every other endpoint within -0.078 ns, TNS -0.754 ns (fail); run 5, before the capture registers were placed at their macros, had -0.330 ns | 11, 5 |
-| Hold | no violation after repair | -0.423 ns slow, -0.173 ns fast at placement, before the tree and hold repair | 11 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.149 ns, TNS -3.21 ns; -0.025 ns after the tree and its repair (flow SDC, placement parasitics) | 14 |
+| Hold | no violation after repair | met with a 50 ps margin after the tree, 399 hold buffers (flow SDC, both corners) | 14 |
 | Throughput | 2,048 cycles a tile | 2,048 (`FIGURE tile_cycles` of `test=workload`) | bench |
-| Function | bench passes, 90% coverage, mutant bars | 12 runs pass; 99.8% of lines and 99.5% of branches; mutants 29 of 30 and 19 of 20 caught | bench |
-| Size | about 32,000 cells | 42,070 cells without buffers at synthesis (9 SAD columns); 48,370 placed without buffers | 2, 5 |
-| Outline | twice as wide as tall, 52% utilisation | die 3,122.28 x 1,561.14 um, core 2,880 x 1,440 um (trial); 53.5% placed by the specification's definition | 5 |
-| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire; placement and routing blockage on every layer (`make check-targets`) | 5 |
-| Pin edges | stream in west, out east, ring and TAP north | as specified (`make check-targets`) | 5 |
-| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 | 5 |
-| Scan | 8 balanced chains, full scan | 8 chains of 867 or 868 flops, one lockup latch; shift through all chains simulated on the placed netlist | 5 |
-| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 856 ps, 3.97 ns at the slow corner, placement parasitics (fail) | 6 |
-| IR drop | under 2% at 1.25 times peak power | 9.2 mV (0.77%) on the tree database, with an assumed 76 mW load spread by default activity; no workload power yet | 6 |
-| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails under abutting clock buffers at 133% of the derated limit, same assumed load (fail) | 6 |
-| Clock trunks | twice minimum width to the last level | not measured: needs a routed database | |
+| Function | bench passes, 90% coverage, mutant bars | 12 runs pass; 99.8% of lines and 99.5% of branches; mutants 29 of 30 and 19 of 20 caught, both survivors argued equivalent in the verification plan | bench |
+| Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv, rtl and gatesim pass on the tree database | 14 |
+| Size | about 32,000 cells | 50,535 placed cells without buffers, 90,050 synthesised cells with ABC's buffers | 14 |
+| Outline | twice as wide as tall, 52% utilisation | derived at RTL freeze: core 2,993 x 1,497 um, die about 3,236 x 1,618 um; run 14 used the trial core of 2,880 x 1,440 um (56.2% after global routing) | 14 |
+| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire; placement and routing blockage on every layer (`make check-targets`) | 14 |
+| Pin edges | stream in west, out east, ring and TAP north | as specified (`make check-targets`) | 14 |
+| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 | 14 |
+| Scan | 8 balanced chains, full scan | 8 chains of 868 flops, lockup latch where a chain changes clock; shift through every chain simulated on the tree netlist (`make scan-shift`) | 14 |
+| Memory BIST | through the TAP on the netlist | passes on the tree netlist, clean and with shorted data bits (`make bist-netlist`) | 14 |
+| Reset | no control output unknown after reset | passes on the tree netlist (`make reset-xcheck`) | 14 |
+| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 700 ps, 3.19 ns at the slow corner, placement parasitics (fail) | 14 |
+| Clock trunks | twice minimum width to the last level (DR-10) | not met: the router does not finish with any width or spacing rule on the trunk nets, so the flow routes them at default width | 13 |
+| Global routing | no overflow | 144 overflows after 30 congestion iterations, over the chroma pairs | 14 |
+| IR drop | under 2% at 1.25 times peak power | 9.2 mV (0.77%) with the earlier grid and an assumed 76 mW; not measured on the current grid | 6 |
+| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails under abutting clock buffers at 133% (fail), earlier grid and tree | 6 |
 
 Run numbers refer to the run table in runs/. The early sign-off run
-(`signoff run --early`) passes on the placed database: lock, sdc, constrained
-and exceptions. This is a flat block, so flat timing across a hierarchy does not
-apply.
+(`signoff run --early`) passes on the placed database of run 14: lock, sdc,
+constrained and exceptions. This is a flat block, so flat timing across a
+hierarchy does not apply.
 
 ## Layout of the repository
 
@@ -80,21 +85,28 @@ Test command (what CI runs): `make ci`.
 
 ## Open items
 
-- Global routing: the overflow came from the core grid, whose Metal5 straps
-  were joined to the rails by via stacks along their whole length. Without
-  them, three congestion iterations on a placed database leave 56 overflows
-  instead of 18,883 (run 10). The tree, detailed routing and GDS with the new
-  grid have not been run yet, and neither has the grid check on it.
-- Clock tree: insertion and skew over the plan's figures, because the SRAM clock
-  pins share a macro tree that the register tree is balanced against (run 6).
-- Electromigration on Metal1 rails under clusters of large clock buffers.
-- No GDS, DRC, LVS, antenna, extracted timing, workload power or IR drop at the
-  workload's own power; no whole `signoff run` yet.
-- The outline is the trial core; the utilisation by the specification's
-  definition is 53.5% at placement (run 5), so the core grows at RTL freeze,
-  which has not been declared.
+- Detailed routing, antenna repair, fill, GDS and the whole `signoff run` in
+  func, capture and shift at both corners have not finished. DRC, LVS,
+  extracted timing, workload power and IR drop at that power are therefore not
+  measured, and signoff/pending is not written yet.
+- Repair after global routing is skipped, because each incremental route
+  after it ran for over 25 minutes with overflow left (run 14). Slew,
+  capacitance and timing on the routed database are left to an ECO stage,
+  which is not written yet.
+- Global routing leaves 144 overflows over the chroma pairs (run 14).
+- Clock tree: insertion and skew over the plan's figures (run 14). The clock
+  gates are balanced on a tree of their own at the root.
+- The clock trunk rule (DR-10) is not applied, since the router does not finish
+  with it (run 13).
+- SRAM pins get no antenna diodes of their own. The LEF abstracts carry no
+  antenna values, so `check_antennas` cannot see those nets, and the kit's
+  stricter antenna deck has not been run.
+- The floorplan still has the trial core; the outline derived at RTL freeze is
+  not applied yet.
+- Electromigration on Metal1 rails under clusters of large clock buffers, and
+  the grid check with workload power on the current grid, are not rerun.
 - The flow SDC times `scan_en` at the functional clock, stricter than any mode.
-- Mutant survivors that no port shows (block-cache request window, a receiver
-  copy while its acknowledge is high) are listed in the verification plan.
+- The two surviving mutants are argued equivalent in the verification plan,
+  not proved.
 - The netlist BIST with the alternating background has run on the synthesised
-  netlist only, not on a placed or routed one.
+  and tree netlists, not on a routed one.
