@@ -32,8 +32,8 @@ First round
 |       | during loader writes lost writes, and a BIST under a stall      |          | ``advance`` or BIST; an empty output FIFO is part of idle.       | ``m_axis_tready`` low; on the tree netlist,                |
 |       | compared stale data.                                            |          |                                                                  | ``make bist-netlist`` and sign-off gatesim pass (run 14)   |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-6  | Current from point taps cannot spread sideways on Metal5.       | medium   | TopMetal1 bars along the north and south edges and a strap up    | ``make grid-check``: fed at the five taps only, 0.77% drop |
-|       |                                                                 |          | the east edge.                                                   | and Metal5 at 51% by a tap on the tree database (run 6)    |
+| DR-6  | Current from point taps cannot spread sideways on Metal5.       | medium   | TopMetal1 bars along the north and south edges and a strap up    | ``make grid-check``: fed at the five taps only, 1.20% drop |
+|       |                                                                 |          | the east edge.                                                   | and Metal5 at 39% by a tap on the tree database (run 14)   |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-7  | Only TopMetal1 crosses an inner macro row, so the outer rows    | medium   | Routing up to TopMetal1 with bands over each inner row kept      | global-route overflow per layer and ``make clock-check``:  |
 |       | were reached round the row ends.                                |          | clear of supply straps.                                          | 144 overflows over the chroma pairs and 3.19 ns insertion  |

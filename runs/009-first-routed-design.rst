@@ -68,3 +68,20 @@ The tree hook had also named each macro clock buffer after its net, which a
 Verilog netlist cannot hold, so the scan-shift, BIST and reset simulations
 failed to compile. The buffers now have names of their own, and the routing
 hooks rename any instance that still shares a net's name.
+
+Grid
+----
+
+``make grid-check`` on the tree database, the first check of the grid without
+core Metal5 straps. The load is an assumed 76 mW spread by OpenSTA's default
+activity and scaled to 1.25 times, fed at the five tap pins of each rail::
+
+   VDD        5      95.00     14.40    1.200  PASS
+   VSS        5      95.00     13.00    1.083  PASS
+   Metal1          1    0.600    0.480     0.4700     0.5059       84.3%  FAIL    (1907.3, 1149.1) 0.44 um wide
+   Metal5          2    1.200    0.960     0.4706     0.3670       39.2%  PASS    (688.3, 34.1) 12.00 um wide
+   TopMetal1      15    9.000    7.200     1.4117     1.7178       19.1%  PASS    (608.5, 54.0) 4.00 um wide
+
+The drop rose from 0.77% (run 6, with core Metal5 straps) to 1.20%, within the
+2% line. The Metal1 rails fell from 133% to 84% of the derated limit with the
+smaller clock buffers, still over the 80% allowed.

@@ -40,8 +40,8 @@ are listed at the end of this file.
 | Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 700 ps, 3.19 ns at the slow corner, placement parasitics (fail) | 14 |
 | Clock trunks | twice minimum width to the last level (DR-10) | not met: the router does not finish with any width or spacing rule on the trunk nets, so the flow routes them at default width | 13 |
 | Global routing | no overflow | 144 overflows after 30 congestion iterations, over the chroma pairs | 14 |
-| IR drop | under 2% at 1.25 times peak power | 9.2 mV (0.77%) with the earlier grid and an assumed 76 mW; not measured on the current grid | 6 |
-| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails under abutting clock buffers at 133% (fail), earlier grid and tree | 6 |
+| IR drop | under 2% at 1.25 times peak power | 14.4 mV (1.20%) on VDD, 13.0 mV on VSS, fed at the five taps on the tree database, with an assumed 76 mW spread by default activity; no workload power yet | 14 |
+| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails at 84.3% of the derated limit (fail), every other layer and via within 40%; same assumed load | 14 |
 
 Run numbers refer to the run table in runs/. The early sign-off run
 (`signoff run --early`) passes on the placed database of run 14: lock, sdc,
@@ -103,8 +103,9 @@ Test command (what CI runs): `make ci`.
   stricter antenna deck has not been run.
 - The floorplan still has the trial core; the outline derived at RTL freeze is
   not applied yet.
-- Electromigration on Metal1 rails under clusters of large clock buffers, and
-  the grid check with workload power on the current grid, are not rerun.
+- Electromigration on the Metal1 rails at 84.3% of the derated limit, over the
+  80% allowed (run 14, assumed load). The grid check with the workload's own
+  power has not been run.
 - The flow SDC times `scan_en` at the functional clock, stricter than any mode.
 - The two surviving mutants are argued equivalent in the verification plan,
   not proved.
