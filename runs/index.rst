@@ -49,3 +49,8 @@ fill.
 |     |          | 12's tree, seven      |        |         |         | best     |     |           | the clock trunk rule             |
 |     |          | variants              |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 14  | cd1eedc  | placement, tree,      | -0.149 | -3.208  | -0.360  | 144      |     | 934,543   | Tree and global route at RTL     |
+|     |          | global route;         |        |         |         |          |     |           | freeze                           |
+|     |          | detailed route        |        |         |         |          |     |           |                                  |
+|     |          | started               |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

@@ -1,5 +1,5 @@
-First routed design
-===================
+Tree and global route at RTL freeze
+===================================
 
 Run 14 is ``make gds NUM_CORES=12`` on the RTL with the alternating BIST
 background (commit ec39b98) and the flow of commits c69033b to cd1eedc. It

@@ -11,9 +11,10 @@ tested through an IEEE 1149.1 TAP, memory BIST and full scan.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the placed design of run 5 (cell and macro outlines, the
-TopMetal1 grid with its edge bars and tap pins, and the keep-out at the
-south-west corner).
+The picture is run 14 after the clock tree and global routing (cell and macro
+outlines, the TopMetal1 grid with its edge bars and tap pins, and the keep-out
+at the south-west corner). It is drawn by scripts/layout_picture.py from the
+global-route database's DEF.
 
 **The block is not signed off.** Run 14 has placed it, built the clock tree and
 routed it globally with the RTL at freeze. Detailed routing, GDS and a whole
