@@ -85,3 +85,24 @@ activity and scaled to 1.25 times, fed at the five tap pins of each rail::
 The drop rose from 0.77% (run 6, with core Metal5 straps) to 1.20%, within the
 2% line. The Metal1 rails fell from 133% to 84% of the derated limit with the
 smaller clock buffers, still over the 80% allowed.
+
+Detailed routing
+----------------
+
+Detailed routing of the global-route database started at 22:15 with 12
+threads. Violations after each optimization iteration::
+
+   iteration   0       1       2       3       4       5       6
+   violations  37,959  19,252  18,506  5,793   4,489   4,111   3,855
+
+It was about five minutes an iteration and still running when this record was
+written, so there is no routed database, GDS or whole sign-off run from this
+pass. The next pass starts detailed routing again from ``5_1_grt.odb``.
+
+Reproduction
+------------
+
+CI's flow part (``.ci/run`` in a clean clone of commit 1a6a756, 8 threads)
+gave the same placed figures (59,179 cells, slow WNS -0.149 ns), passed
+check-placed, the early sign-off run and check-targets, and took 19 minutes
+for the whole CI run.
