@@ -92,8 +92,8 @@ Detailed routing
 Detailed routing of the global-route database started at 22:15 with 12
 threads. Violations after each optimization iteration::
 
-   iteration   0       1       2       3       4       5       6
-   violations  37,959  19,252  18,506  5,793   4,489   4,111   3,855
+   iteration   0       1       2       3       4       5       6       7
+   violations  37,959  19,252  18,506  5,793   4,489   4,111   3,855   3,534
 
 It was about five minutes an iteration and still running when this record was
 written, so there is no routed database, GDS or whole sign-off run from this

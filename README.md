@@ -87,7 +87,8 @@ Test command (what CI runs): `make ci`.
 ## Open items
 
 - Detailed routing, antenna repair, fill, GDS and the whole `signoff run` in
-  func, capture and shift at both corners have not finished. DRC, LVS,
+  func, capture and shift at both corners have not finished. Run 14's
+  detailed route was at 3,534 violations after its eighth iteration. DRC, LVS,
   extracted timing, workload power and IR drop at that power are therefore not
   measured, and signoff/pending is not written yet.
 - Repair after global routing is skipped, because each incremental route
