@@ -44,10 +44,12 @@ export ABC_AREA = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_init.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export FLOORPLAN_PLAN = $(OBJECTS_DIR)/floorplan_plan.tcl
-# Trial core; with both left empty the core is sized from the synthesised
-# cell area for the specification's utilisation.
-export CORE_WIDTH ?= 2880
-export CORE_HEIGHT ?= 1440
+# The outline derived at RTL freeze (plan, section RTL freeze): 52% of the
+# core less the keep-out with the cell area measured after the tree and hold
+# repair. With both left empty the core is sized from the synthesised cell
+# area and an assumed growth.
+export CORE_WIDTH ?= 2993
+export CORE_HEIGHT ?= 1497
 export TARGET_UTILISATION ?= 52
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
