@@ -23,7 +23,7 @@ $(FLOW_WORK)/lib/%.lib: $(KIT_LIBS)/%.lib
 	mkdir -p $(dir $@)
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
-.PHONY: synth floorplan place cts route gds flow-clean check-placed report-placed check-targets
+.PHONY: synth floorplan place cts route eco gds flow-clean check-placed report-placed check-targets
 
 synth: $(MACRO_LIBS)
 	$(ORFS) synth
@@ -35,7 +35,7 @@ PLACE_SOURCES = flow/config.mk $(wildcard constraints/*.sdc) $(addprefix flow/,f
 	scan_replace.tcl make_tracks.tcl fastroute.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_edges.tcl pins.tcl \
 	scan_stitch.tcl capture_place.tcl place_resize.tcl place_repair.tcl)
 CTS_SOURCES = flow/cts_prepare.tcl flow/cts_repair.tcl
-ROUTE_SOURCES = flow/route_layers.tcl flow/supply_connect.tcl
+ROUTE_SOURCES = flow/route_layers.tcl flow/macro_diodes.tcl flow/supply_connect.tcl
 stage_sources = mkdir -p $(FLOW_RESULTS); \
 	sum=`cat $(2) | sha1sum | cut -c1-40`; \
 	if [ "$$sum" != "`cat $(FLOW_RESULTS)/$(1).sources 2>/dev/null`" ]; then \
@@ -57,8 +57,31 @@ route: cts
 	$(call stage_sources,route,$(ROUTE_SOURCES),clean_route)
 	$(ORFS) route
 
-gds: route
-	$(ORFS) finish
+# ECO
+# flow/eco.tcl repairs the routed database (slew, capacitance, setup, hold) in
+# a variant of its own, and the flow's finishing steps (density fill, final
+# report and extraction, GDS) run on that variant. The step is redone when
+# the script or the routed database changes in content.
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+ECO_SOURCES = flow/eco.tcl flow/supply_connect.tcl $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+eco: route
+	mkdir -p $(ECO_RESULTS)
+	sum=`cat $(ECO_SOURCES) | sha1sum | cut -c1-40`; \
+	if [ "$$sum" != "`cat $(ECO_RESULTS)/eco.sources 2>/dev/null`" ]; then \
+		rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco.sources; \
+		ECO_SOURCE=$(FLOW_RESULTS) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+		test -f $(ECO_RESULTS)/5_route.odb || { echo "ECO step failed, see 5_4_eco.log"; exit 1; }; \
+		$(ECO_ORFS) $(FINISH_STEPS); \
+		echo $$sum > $(ECO_RESULTS)/eco.sources; fi
+	grep '^ECO' $(FLOW_WORK)/logs/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)/5_4_eco.log
+
+gds: eco
 
 # The placed database against the flow's constraints (scan pins free) and
 # then against each sign-off mode's.

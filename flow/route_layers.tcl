@@ -21,6 +21,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 950 "Took the non-default rule off $rule_nets nets"
 
+# CONGESTION ITERATIONS
+# Thirty iterations took overflow from about 220 to 144, but nets ripped up in
+# them went round whole macro rows: 7.5 m of global routes for 4.7 m of
+# half-perimeter, detours of up to 8 mm, and a slow-corner WNS of -16.5 ns at
+# global route. Five iterations left 322 overflows to the detailed router, 6.5
+# m of routes and a WNS of -0.71 ns (run 15). This replaces the iteration count
+# in config.mk's GLOBAL_ROUTE_ARGS.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose"
+
 # REPAIR AFTER GLOBAL ROUTING
 # With overflow left in the packer strip, each incremental route after a
 # repair ran for over 25 minutes on one thread (run 14). Repair and antenna
@@ -40,3 +49,6 @@ if {[info commands orfs_global_route] eq ""} {
     orfs_global_route {*}$args
   }
 }
+
+# ANTENNA DIODES AT THE SRAMS (see macro_diodes.tcl)
+source $::env(FLOW_SCRIPTS)/macro_diodes.tcl
