@@ -35,8 +35,8 @@ early: place
 
 # NETLIST SIMULATIONS
 # NETLIST is a Verilog netlist or an OpenROAD database, by default the flow's
-# latest database (or 6_final.v once the flow has finished).
-NETLIST ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.v))
+# latest database (or the ECO variant's 6_final.v once the flow has finished).
+NETLIST ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.v))
 SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.rpt
 NETLIST_GIVEN = test -n "$(NETLIST)" || { echo "no netlist in $(FLOW_RESULTS), give NETLIST="; exit 1; }
 
@@ -57,12 +57,12 @@ bist-netlist:
 # CLOCK TREE AND GRID CHECKS
 # CLOCK_DB is the latest of the tree and routed databases; the trunk widths
 # need a routed one (give CLOCK_ARGS=--no-widths on 4_cts.odb).
-CLOCK_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.odb))
+CLOCK_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb))
 CLOCK_ARGS ?=
 # GRID_DB is the latest database with placed cells. The load is the workload's
 # instance power table from sign-off's power check; without it, the
 # specification's expected 76 mW spread by OpenSTA's default activity.
-GRID_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/6_final.odb))
+GRID_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb))
 GRID_POWER ?= $(wildcard $(SIGNOFF_OUT)/boonville_shp/power/instances.tsv)
 WORKLOAD_MW ?= 76
 GRID_LOAD = $(if $(GRID_POWER),--power $(GRID_POWER),--workload-mw $(WORKLOAD_MW))

@@ -2,10 +2,15 @@ include = "signoff/boonville_shp.limits.toml"
 design = "design.json"
 patience = 4
 
+# The finished layout is the ECO variant's (flow/eco.tcl); -D variant=base
+# judges the routed database before the ECO.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/boonville_shp/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/boonville_shp/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/boonville_shp/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/boonville_shp/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/boonville_shp/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
