@@ -36,8 +36,9 @@ proc eco_report { label } {
  TNS [format %.2f [total_negative_slack -corner $corner -min]] ns"
   }
   puts "ECO $label: [join $figures {; }]"
+  # (sta::max_fanout_violation_count crashes in CheckFanouts here.)
   puts "ECO $label: slew [sta::max_slew_violation_count], capacitance\
- [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count] violations"
+ [sta::max_capacitance_violation_count] violations"
 }
 
 eco_extract before
