@@ -77,6 +77,26 @@ grid-check:
 	@test -n "$(GRID_DB)" || { echo "no placed database in $(FLOW_RESULTS), give GRID_DB="; exit 1; }
 	python3 scripts/grid_check.py grid --odb $(GRID_DB) $(GRID_LOAD) --out build/grid_check
 
+# STRICT ANTENNA DECK
+# The kit's antenna deck takes any diode on a net as protection, even one that
+# only a higher metal joins, and the SRAM abstracts give the router's check no
+# gate or diffusion areas. This copy of the deck, made in the build folder,
+# counts a diode for a layer only where the wiring up to that layer joins it.
+ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict
+
+antenna-strict:
+	@test -f $(ANTENNA_GDS) || { echo "no GDS at $(ANTENNA_GDS), give ANTENNA_GDS="; exit 1; }
+	mkdir -p build/antenna
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > build/antenna/strict.drc
+	rm -f build/antenna/antenna.lyrdb
+	klayout -b -r build/antenna/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=boonville_shp \
+		-rd report=$(CURDIR)/build/antenna/antenna.lyrdb > build/antenna/klayout.log 2>&1
+	python3 scripts/antenna_report.py build/antenna/antenna.lyrdb
+
 # CONTINUOUS INTEGRATION
 ci-function:
 	python3 model/test_model.py
