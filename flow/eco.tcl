@@ -69,6 +69,14 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# The routing layers and capacities of route_layers.tcl, for the incremental
+# global route of the touched nets.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment TopMetal1 0.0
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 remove_fillers
 global_route -start_incremental
 repair_design_helper
