@@ -21,6 +21,9 @@ STATUS_LINE = re.compile(r"^BIST STATUS ([01xz]{17}) at ([\d.]+) ns$")
 REQUEST_LINE = re.compile(r"^BIST request at ([\d.]+) ns, BIST_CTRL captured (\S)$")
 FAULT = re.compile(r"^(\w+):(\d+):([01])$")
 CORE = "i_SRAM_1P_behavioral_bm_bist"
+WINDOW = re.compile(r"^(\d+):(\d+)$")
+ACTIVITY_LINE = re.compile(r"^ACTIVITY (from|to) ([\d.]+) ns$")
+SCOPE = "bist_tb/dut"
 
 
 def parse_arguments():
@@ -32,6 +35,16 @@ def parse_arguments():
                         help="MACRO:BIT:VALUE, a read data bit of one macro held at VALUE in the second run")
     parser.add_argument("--short", default="u_mem_chroma_h1_0",
                         help="MACRO whose read data bits 0 and 1 are shorted as a wired AND in the third run")
+    parser.add_argument("--activity", metavar="FOLDER",
+                        help=f"write the clean run's switching activity of {SCOPE} (its nets and its cells' pins) "
+                             "over --window into FOLDER as a VCD named after the window, bist_clk262-2309.vcd by "
+                             f"default; give {SCOPE} as the scope when reading it")
+    parser.add_argument("--window", default="262:2048", metavar="START:CYCLES",
+                        help="clk cycles after the BIST request at which the dump starts, and its length. The "
+                             "first pass (half 0, solid background) starts 6 cycles after the request, so the "
+                             "default, cycles 262 to 2309, is its elements 1 to 4, where half 0's macros read and "
+                             "then write each address; the 64-word gain macro is enabled for a quarter of it")
+    parser.add_argument("--jobs", type=int, default=3, help="simulations run at once")
     parser.add_argument("--work", default=os.path.join(netlist_sim.ROOT, "build", "sims", "bist_netlist"))
     return parser.parse_args()
 
@@ -69,9 +82,59 @@ def short_module(work, macro):
     return path, FAIL_BITS[macro]
 
 
-def run(work, name, sources, tops):
+def activity_plan(folder, window):
+    found = WINDOW.match(window)
+    if found is None or int(found.group(2)) == 0:
+        raise netlist_sim.SimulationError(f"window '{window}' is not START:CYCLES")
+    start, cycles = int(found.group(1)), int(found.group(2))
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(os.path.abspath(folder), f"bist_clk{start}-{start + cycles - 1}.vcd")
+    if os.path.exists(path):
+        os.remove(path)
+    return path, [f"+activity={path}", f"+activity_start={start}", f"+activity_cycles={cycles}"]
+
+
+def close_activity(path, lines):
+    """Cut the dump at its $dumpoff and check that it spans the window the bench reported.
+
+    $dumpoff sets every signal to x at the window's end, and OpenSTA would
+    count each as half a transition, so that block is removed and the dump
+    ends on the window's last timestamp.
+    """
+    times = dict(found.groups() for found in map(ACTIVITY_LINE.match, lines) if found)
+    if set(times) != {"from", "to"}:
+        raise netlist_sim.SimulationError("the clean run did not report its activity window")
+    start, end = (round(float(times[key]) * 1000) for key in ("from", "to"))
+    if not os.path.isfile(path):
+        raise netlist_sim.SimulationError(f"no activity dump {path}")
+    unit = first = last = cut = None
+    with open(path, "r+b") as handle:
+        offset = 0
+        previous = b""
+        for line in handle:
+            if previous.strip() == b"$timescale":
+                unit = line.strip()
+            if line.startswith(b"#"):
+                last = int(line[1:])
+                first = last if first is None else first
+            elif line.strip() == b"$dumpoff":
+                cut = offset
+                break
+            offset += len(line)
+            previous = line
+        if cut is None:
+            raise netlist_sim.SimulationError(f"{path} has no $dumpoff; the window did not close")
+        handle.truncate(cut)
+    if unit != b"1ps":
+        raise netlist_sim.SimulationError(f"{path} has time unit {unit!r}, expected 1ps")
+    if (first, last) != (start, end):
+        raise netlist_sim.SimulationError(f"{path} spans {first} to {last} ps, the bench reported {start} to {end} ps")
+    return start / 1000, end / 1000, os.path.getsize(path)
+
+
+def run(work, name, sources, tops, plusargs=()):
     image, build_seconds = netlist_sim.compile_bench(work, name, tops, sources)
-    lines, run_seconds = netlist_sim.run_bench(work, name, image)
+    lines, run_seconds = netlist_sim.run_bench(work, name, image, plusargs)
     return lines, build_seconds, run_seconds
 
 
@@ -113,13 +176,14 @@ def main():
         short, short_bit = short_module(work, arguments.short)
         sources = [os.path.join(netlist_sim.ROOT, "tb", "netlist", "bist_tb.sv"), netlist]
         sources += netlist_sim.cell_models(work) + netlist_sim.memory_models()
+        activity, plusargs = activity_plan(arguments.activity, arguments.window) if arguments.activity else (None, [])
         runs = {
             "clean": (sources, ["bist_tb"], set()),
             "fault": (sources + [stuck], ["bist_tb", "stuck_bit"], {fault_bit}),
             "short": (sources + [short], ["bist_tb", "short_bits"], {short_bit}),
         }
-        with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-            futures = {name: pool.submit(run, work, name, run_sources, tops)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            futures = {name: pool.submit(run, work, name, run_sources, tops, plusargs if name == "clean" else ())
                        for name, (run_sources, tops, _) in runs.items()}
             results = {name: future.result() for name, future in futures.items()}
     except (netlist_sim.SimulationError, OSError) as error:
@@ -140,6 +204,12 @@ def main():
         for line in [line for line in lines if line.startswith("BIST request")] + statuses[-1:]:
             print(f"  {line}")
         problems = judge(lines, expected)
+        if name == "clean" and activity:
+            try:
+                start, end, size = close_activity(activity, lines)
+                print(f"  activity {activity}, {start:.3f} to {end:.3f} ns, {size / 1e6:.1f} MB, scope {SCOPE}")
+            except (netlist_sim.SimulationError, OSError) as error:
+                problems.append(f"activity dump: {error}")
         for problem in problems:
             print(f"  FAIL {problem}")
         if not problems:

@@ -122,6 +122,7 @@ foreach macro [dict keys $macros] {
   if {![file exists $lib]} { error "no Liberty for macro $macro: $lib" }
   read_liberty $lib
 }
+puts "MACROS [dict keys $macros]"
 read_sdc $::grid(sdc)
 source $::grid(rc)
 estimate_parasitics -placement
@@ -131,6 +132,7 @@ if {$::grid(activity) ne ""} {
   } else {
     read_vcd -scope $::grid(scope) $::grid(activity)
   }
+  report_activity_annotation
 } elseif {$::grid(input_activity) ne ""} {
   set_power_activity -input -activity $::grid(input_activity)
 }
@@ -241,8 +243,12 @@ puts SESSION_DONE
 # POWER TABLE
 
 def write_power_table(arguments, table, work):
+    """Return the total in W, the macro masters and the annotation of the activity file."""
     sdc = find_sdc(arguments.odb, arguments.sdc)
     cell_lib = PLATFORM / "lib" / TYPICAL_LIB
+    if arguments.activity is not None:
+        if not Path(arguments.activity).is_file() or Path(arguments.activity).stat().st_size == 0:
+            raise CannotRun(f"activity file '{arguments.activity}' is missing or empty")
     settings = {
         "odb": Path(arguments.odb).resolve(),
         "sdc": sdc.resolve(),
@@ -250,7 +256,7 @@ def write_power_table(arguments, table, work):
         "lib_dir": PLATFORM / "lib",
         "corner": TYPICAL_CORNER,
         "rc": PLATFORM / "setRC.tcl",
-        "activity": Path(arguments.activity).resolve() if arguments.activity else "",
+        "activity": Path(arguments.activity).resolve() if arguments.activity is not None else "",
         "scope": arguments.scope,
         "input_activity": "" if arguments.input_activity is None else arguments.input_activity,
         "table": table.resolve(),
@@ -259,7 +265,28 @@ def write_power_table(arguments, table, work):
     found = re.search(r"^TOTAL_W (\S+)$", log, re.M)
     if not found:
         raise CannotRun(f"no total power in {work / 'power.log'}")
-    return float(found.group(1))
+    macros = re.search(r"^MACROS(.*)$", log, re.M)
+    if not macros:
+        raise CannotRun(f"no macro list in {work / 'power.log'}")
+    return float(found.group(1)), macros.group(1).split(), annotation(arguments, log, work)
+
+
+def annotation(arguments, log, work):
+    """Fail when the activity file annotates no pin. OpenSTA gives every pin
+    the file misses its default activity, so a wrong scope or a dump without
+    time would otherwise price the whole design at that default."""
+    if arguments.activity is None:
+        return None
+    if re.search(r"STA-1450", log):
+        raise CannotRun(f"{arguments.activity} spans no time (STA-1450, see {work / 'power.log'})")
+    counted = re.search(r"^Annotated (\d+) pin activities\.$", log, re.M)
+    missed = re.search(r"^unannotated\s+(\d+)$", log, re.M)
+    if not counted or not missed:
+        raise CannotRun(f"no activity annotation summary in {work / 'power.log'}")
+    annotated, unannotated = int(counted.group(1)), int(missed.group(1))
+    if annotated == 0:
+        raise CannotRun(f"no pin annotated from {arguments.activity} with scope '{arguments.scope}'")
+    return annotated, unannotated
 
 
 def find_sdc(odb, sdc):
@@ -270,6 +297,17 @@ def find_sdc(odb, sdc):
     if not path.is_file():
         raise CannotRun(f"no SDC for {odb} (looked for {path}); give --sdc")
     return path
+
+
+def table_split(table, macros):
+    """Total power of the macro instances and of the rest, in W."""
+    split = {"macros": 0.0, "cells": 0.0}
+    with open(table) as stream:
+        stream.readline()
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            split["macros" if fields[1] in macros else "cells"] += float(fields[5])
+    return split
 
 
 def table_total(table):
@@ -667,12 +705,15 @@ def compare(arguments):
     workload, workload_source = figure_mw(arguments.workload)
     if workload <= 0:
         raise CannotRun("the workload power must be above zero")
+    if bist <= 0:
+        raise CannotRun(f"the BIST run's power ({bist_source}) must be above zero")
     ratio = bist / workload
     passed = ratio <= arguments.limit
     lines = [
         f"BIST run: {bist:.2f} mW ({bist_source})",
         f"Workload: {workload:.2f} mW ({workload_source})",
-        f"Ratio: {ratio:.3f} (limit {arguments.limit}, the load at which the grid is analysed)",
+        f"Ratio: {ratio:.3f} (limit {arguments.limit}"
+        + (", the load at which the grid is analysed)" if arguments.limit == LOAD_FACTOR else ")"),
     ]
     failures = [] if passed else [f"the BIST run draws {ratio:.3f} times the workload's power"]
     return lines, failures
@@ -682,12 +723,17 @@ def power(arguments):
     work = Path(arguments.out).resolve()
     work.mkdir(parents=True, exist_ok=True)
     table = work / "instances.tsv"
-    total = write_power_table(arguments, table, work)
-    return [f"Power at {TYPICAL_CORNER}: {total * 1e3:.2f} mW ({activity_text(arguments)}); instances in {table}"], []
+    total, macros, annotated = write_power_table(arguments, table, work)
+    split = table_split(table, macros)
+    lines = [f"Power at {TYPICAL_CORNER}: {total * 1e3:.2f} mW ({activity_text(arguments)}); instances in {table}",
+             f"Macros {split['macros'] * 1e3:.2f} mW, standard cells {split['cells'] * 1e3:.2f} mW"]
+    if annotated:
+        lines.append(f"Pins annotated from the activity file: {annotated[0]}, not annotated: {annotated[1]}")
+    return lines, []
 
 
 def activity_text(arguments):
-    if arguments.activity:
+    if arguments.activity is not None:
         return f"activity {arguments.activity}"
     if arguments.input_activity is not None:
         return f"input activity {arguments.input_activity:g}, clocks toggling"

@@ -129,6 +129,37 @@ module bist_tb;
     tap_shift(length, data_in, data_out);
   endtask
 
+  // ACTIVITY DUMP
+  // The window opens and closes a quarter period after a falling clk edge,
+  // clear of both edges. It ends with $dumpoff because the run goes on to the
+  // status reads; scripts/bist_netlist.py removes the x values $dumpoff writes.
+  // Level 2 takes the cells' ports, which are what read_vcd maps to pins, and
+  // leaves out the memory arrays inside the macro models.
+  string activity_file;
+  int activity_start;
+  int activity_cycles;
+  event bist_requested;
+
+  initial begin
+    if ($value$plusargs("activity=%s", activity_file)) begin
+      if (!$value$plusargs("activity_start=%d", activity_start)
+          || !$value$plusargs("activity_cycles=%d", activity_cycles)) begin
+        $display("BIST ERROR +activity without +activity_start and +activity_cycles");
+      end else begin
+        @(bist_requested);
+        repeat (activity_start) @(negedge clk);
+        #(CLK_PERIOD / 4.0);
+        $dumpfile(activity_file);
+        $dumpvars(2, dut);
+        $display("ACTIVITY from %0.3f ns", $realtime);
+        repeat (activity_cycles) @(negedge clk);
+        #(CLK_PERIOD / 4.0);
+        $dumpoff;
+        $display("ACTIVITY to %0.3f ns", $realtime);
+      end
+    end
+  end
+
   // SEQUENCE
   logic [31:0] value;
   logic done;
@@ -141,6 +172,7 @@ module bist_tb;
     ir_scan(IR_BIST_CTRL);
     dr_scan(1, 32'd1, value);
     $display("BIST request at %0.1f ns, BIST_CTRL captured %b", $realtime, value[0]);
+    -> bist_requested;
 
     #(BIST_WAIT_NS);
     ir_scan(IR_BIST_STATUS);
