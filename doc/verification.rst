@@ -718,7 +718,47 @@ power and 1.20 V.
 activity file, and ``scripts/grid_check.py compare --bist X --workload Y``
 compares two power figures (in mW, as tables or as sign-off's
 ``report.json``) for DR-8. The BIST run passes at up to 1.25 times the
-workload's power, the load at which the grid is analysed.
+workload's power, the load at which the grid is analysed. ``--limit 1.0``
+holds it to the workload's own power.
+
+The BIST activity comes from the clean run of ``make bist-netlist`` with
+``--activity FOLDER``. The testbench dumps the design's cell ports over a
+window of clk cycles after the TAP's BIST request (``--window``, by default
+cycles 262 to 2309, elements 1 to 4 of half 0's first March pass with the
+solid background), and the file name carries the window. The script fails if
+the dump does not span exactly the window that the bench reports. The power
+step fails on a missing or empty file, on a dump without time (STA-1450) and
+on a scope that annotates no pin, because OpenSTA would otherwise price the
+design at its default activity.
+
+On the run 14 tree database, at the typical corner with placement parasitics,
+the window draws 112.3 mW: 43.3 mW in the macros (42.1 mW in half 0) and
+69.0 mW in the standard cells, of which about 67 mW is clock network and
+register clock pins. Against the plan's 76 mW that is 1.48 times, and the
+check fails at either limit. The plan's 55 mW counts the macros only, so the
+comparison waits for the workload's figure from sign-off. OpenSTA treats
+``A_BIST_WEN`` and ``A_BIST_REN`` as independent when it picks a macro's read
+or write energy. By hand from the Liberty each active 256 x 64 macro draws
+7.5 mW rather than 6.2 mW, so the macro share is about 9 mW low. Half 1 and
+the alternating background were not measured.
+
+The seen-to-fail cases: an empty activity file (before the change it read
+354.8 mW at the default activity and passed), a header-only dump, a wrong
+scope, a window past the end of the run, and ``compare --bist 80 --workload
+76 --limit 1.0``.
+
+Antenna, strict deck
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM abstracts carry no antenna areas, so sign-off's ``check_antennas``
+cannot see the nets into the macros, and the kit's deck takes any diode on a
+net as protection, even one that only a higher metal joins. ``make
+antenna-strict`` writes a copy of the kit's ``antenna.drc`` into
+``build/antenna/`` in which a diode counts for a layer only where the wiring
+up to that layer joins it, runs it with KLayout on the final GDS, and counts
+the markers with ``scripts/antenna_report.py``. Any marker fails, and so does
+a report that is missing or has no categories or items. The count was seen
+to fail on a one-marker database and on a missing file.
 
 Results
 ~~~~~~~
