@@ -90,3 +90,23 @@ Run 17 places the RTL-freeze netlist again in the outline derived at freeze
 The 21 overflows left are on Metal5 and Metal3 over the chroma pairs. The
 tree is no better: its insertion is set by the distance from the ``clk`` pin
 at the west edge to the far macro rows, not by the core's size.
+
+Run 17: detailed route
+~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router (12 threads) left 34,340, 17,501, 20,200, 10,528, 9,915
+and 9,623 violations after iterations 0 to 5. The first pass took 17 minutes,
+later ones 7 to 10, and each removed only 3 to 6% of what was left, so a
+clean route was hours away. To have a streamed layout for a whole sign-off
+run, the route was run again (the router repeats exactly at a fixed thread
+count) and stopped after iteration 3::
+
+   make -f $FLOW_HOME/Makefile ... FLOW_VARIANT=base NUM_CORES=12 \
+       DETAILED_ROUTE_END_ITERATION=4 SKIP_ANTENNA_REPAIR_POST_DRT=1 route
+
+The routed database therefore carries about 10,500 router violations, and
+the post-route antenna repair did not run. The ECO stage (``flow/eco.tcl``)
+was not run on it, because its incremental route would have to clear those
+violations first. Its repair and legalisation half ran on run 15's
+global-route database, with placement parasitics; the extraction and the
+incremental detailed route have not run yet.

@@ -54,3 +54,13 @@ fill.
 |     |          | detailed route        |        |         |         |          |     |           |                                  |
 |     |          | started               |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 15  | 0c43dfd  | global route of run   | -0.71  | -19.6   |         | 322      |     |           | Global-route detours and the     |
+|     |          | 14's tree, 5          |        |         |         |          |     |           | derived outline                  |
+|     |          | congestion iterations |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 16  | 0c43dfd  | global route with     | -1.49  | -35.9   |         | 349      |     |           | Global-route detours and the     |
+|     |          | SRAM diodes; detailed |        |         |         |          |     |           | derived outline                  |
+|     |          | route stopped at      |        |         |         |          |     |           |                                  |
+|     |          | 17,145 violations     |        |         |         |          |     |           |                                  |
+|     |          | after iteration 3     |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
