@@ -32,22 +32,27 @@ First round
 |       | during loader writes lost writes, and a BIST under a stall      |          | ``advance`` or BIST; an empty output FIFO is part of idle.       | ``m_axis_tready`` low; on the tree netlist,                |
 |       | compared stale data.                                            |          |                                                                  | ``make bist-netlist`` and sign-off gatesim pass (run 14)   |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-6  | Current from point taps cannot spread sideways on Metal5.       | medium   | TopMetal1 bars along the north and south edges and a strap up    | ``make grid-check``: fed at the five taps only, 1.20% drop |
-|       |                                                                 |          | the east edge.                                                   | and Metal5 at 39% by a tap on the tree database (run 14)   |
+| DR-6  | Current from point taps cannot spread sideways on Metal5.       | medium   | TopMetal1 bars along the north and south edges and a strap up    | ``make grid-check`` with sign-off's workload power: fed at |
+|       |                                                                 |          | the east edge.                                                   | the five taps only, 1.72% drop, Metal5 at 56% by a tap;    |
+|       |                                                                 |          |                                                                  | sign-off's ir passes (run 17)                              |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-7  | Only TopMetal1 crosses an inner macro row, so the outer rows    | medium   | Routing up to TopMetal1 with bands over each inner row kept      | global-route overflow per layer and ``make clock-check``:  |
-|       | were reached round the row ends.                                |          | clear of supply straps.                                          | 144 overflows over the chroma pairs and 3.19 ns insertion  |
-|       |                                                                 |          |                                                                  | (run 14), both open                                        |
+| DR-7  | Only TopMetal1 crosses an inner macro row, so the outer rows    | medium   | Routing up to TopMetal1 with bands over each inner row kept      | global-route detours and ``make clock-check``: 31 nets     |
+|       | were reached round the row ends.                                |          | clear of supply straps.                                          | with detours over 1 mm, 21 overflows and 3.24 ns insertion |
+|       |                                                                 |          |                                                                  | (run 17), insertion open                                   |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-8  | BIST on all 16 macros at once draws about 1.5 times the         | medium   | BIST tests one half's eight macros at a time.                    | ``grid_check.py compare``; open, no BIST activity yet      |
+| DR-8  | BIST on all 16 macros at once draws about 1.5 times the         | medium   | BIST tests one half's eight macros at a time.                    | ``grid_check.py compare`` on the BIST window of ``make     |
+|       |                                                                 |          |                                                                  | bist-netlist``: 112.3 mW on the run 14 tree netlist, 1.48  |
+|       |                                                                 |          |                                                                  | times the plan's 76 mW (fail); open                        |
 |       | workload's power.                                               |          |                                                                  |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-9  | SRAM input hold is about 1 ns at the slow corner.               | low      | A size line for hold cells; ``A_BM`` and ``A_BIST_BM`` tied high | hold after the tree: met with 399 hold buffers (run 14);   |
-|       |                                                                 |          | on the whole-word macros; two pattern nets for ``A_BIST_DIN``.   | sign-off hold at both corners open                         |
+| DR-9  | SRAM input hold is about 1 ns at the slow corner.               | low      | A size line for hold cells; ``A_BM`` and ``A_BIST_BM`` tied high | hold after the tree: met with 309 hold buffers; sign-off   |
+|       |                                                                 |          | on the whole-word macros; two pattern nets for ``A_BIST_DIN``.   | hold in func misses by 0.14 ns at ``A_DIN`` (7 to 22       |
+|       |                                                                 |          |                                                                  | endpoints) with no ECO yet (run 17); open                  |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-10 | The double-width clock rule started at the root buffer.         | low      | The rule starts at the buffer behind the ``clk`` pin.            | not met: global routing does not finish with a width or    |
-|       |                                                                 |          |                                                                  | spacing rule on the trunk nets (run 13), so the rule is    |
-|       |                                                                 |          |                                                                  | left out; listed open                                      |
+|       |                                                                 |          |                                                                  | spacing rule on the trunk nets (run 13); ``make            |
+|       |                                                                 |          |                                                                  | clock-check`` finds 2,323 trunk segments at minimum width  |
+|       |                                                                 |          |                                                                  | (run 17); listed open                                      |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-11 | The throughput margin was overstated.                           | low      | 1,020 tiles a frame, 27% in hand.                                | ``FIGURE tile_cycles`` of ``test=workload``                |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+

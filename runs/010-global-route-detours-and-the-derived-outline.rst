@@ -110,3 +110,76 @@ was not run on it, because its incremental route would have to clear those
 violations first. Its repair and legalisation half ran on run 15's
 global-route database, with placement parasitics; the extraction and the
 incremental detailed route have not run yet.
+
+Run 17: whole sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/boonville_shp.toml -D variant=base -j 12 --record``
+on the routed database before the ECO (``6_final`` of the base variant).
+The flow's own final report read a slow WNS of -1.05 ns and a TNS of
+-27.1 ns with its extraction and the flow SDC.
+
++-------------+---------------------------------------------------------------+
+| Check       | Result                                                        |
++=============+===============================================================+
+| lock,       | pass                                                          |
+| design,     |                                                               |
+| bench,      |                                                               |
+| coverage,   |                                                               |
+| mutants     |                                                               |
++-------------+---------------------------------------------------------------+
+| size,       | pass on the final netlist (crossings 11 of 11)                |
+| structure,  |                                                               |
+| crossings,  |                                                               |
+| equiv, rtl, |                                                               |
+| gatesim     |                                                               |
++-------------+---------------------------------------------------------------+
+| placement,  | pass                                                          |
+| macros,     |                                                               |
+| grid,       |                                                               |
+| parasitics, |                                                               |
+| corners,    |                                                               |
+| sdc,        |                                                               |
+| constrained,|                                                               |
+| exceptions  |                                                               |
++-------------+---------------------------------------------------------------+
+| power, ir   | pass: 111.8 mW on the workload at the typical corner          |
++-------------+---------------------------------------------------------------+
+| routing     | fail: 9,915 router violations left (shorts and spacing to the |
+|             | macro grid on Metal4 and Metal5, TopMetal1 spacing)           |
++-------------+---------------------------------------------------------------+
+| lvs         | fail: 108 shorts                                              |
++-------------+---------------------------------------------------------------+
+| antenna     | fail: 332 nets, ratio up to 454 on Metal3                     |
++-------------+---------------------------------------------------------------+
+| slack       | fail: func setup -1.67 ns (slow, 341 endpoints); func hold    |
+|             | -0.14 ns at SRAM ``A_DIN``; capture and shift hold -1.09 ns   |
+|             | on the ring_clk to clk configuration transfer                 |
++-------------+---------------------------------------------------------------+
+| electrical  | fail: 451 slew pins at the slow corner (3.72 ns), 13          |
+|             | capacitance, 7 fanout (``clkbuf_0_jtag_tck`` drives 16)       |
++-------------+---------------------------------------------------------------+
+| clocks      | fail: clock slew 282 ps at five chroma capture registers      |
+|             | (typical corner)                                              |
++-------------+---------------------------------------------------------------+
+
+Every failing item is a row of ``signoff/pending``. The pending list was
+written from this run, after it had started, so the run's own verdict is
+FAIL rather than OPEN.
+
+The project's own checks on the same layout:
+
+- ``make scan-shift``, ``make reset-xcheck`` and ``make bist-netlist`` pass
+  on ``6_final.v`` (8 chains of 868).
+- ``make clock-check`` on ``6_final.odb`` (extracted, slow corner): insertion
+  1.714 ns (pass), skew 408 ps (fail), 2,323 trunk segments at minimum width
+  (fail, DR-10). The tree's placement estimate had read 3.24 ns and 747 ps.
+- ``make grid-check`` with sign-off's instance power at 1.25 times 111.8 mW:
+  drop 1.72% on VDD and 1.71% on VSS (pass), Metal1 rails at 195% of the
+  derated limit (fail), Metal5 at 73%. On ``6_final.odb`` OpenROAD's
+  ``write_pg_spice`` stopped with ``map::at``, so the check ran on the tree
+  database, whose grid is the same, with the filler and diode rows (no power)
+  left out of the table.
+- DR-8: the BIST window on ``6_final.v`` draws 112.2 mW (43.3 mW in the
+  macros) against the workload's 111.8 mW, a ratio of 1.004, which fails at
+  1.0 and passes at the grid's 1.25.

@@ -64,3 +64,10 @@ fill.
 |     |          | 17,145 violations     |        |         |         |          |     |           |                                  |
 |     |          | after iteration 3     |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 17  | fdadfc4  | derived outline:      | -1.67  | -115.3  | -0.14   | 21       |     | 0.936 mm2 | Global-route detours and the     |
+|     |          | placement, tree,      |        |         |         |          |     | placed    | derived outline                  |
+|     |          | route stopped after   |        |         |         |          |     |           |                                  |
+|     |          | iteration 4 with      |        |         |         |          |     |           |                                  |
+|     |          | 9,915 violations,     |        |         |         |          |     |           |                                  |
+|     |          | GDS, whole sign-off   |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

@@ -9,45 +9,49 @@ tiles and the new gain map leave on a second stream. It is one flat block in
 IHP SG13G2 at 133 MHz, with 16 SRAM macros, configured over a register ring and
 tested through an IEEE 1149.1 TAP, memory BIST and full scan.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is run 14 after the clock tree and global routing (cell and macro
-outlines, the TopMetal1 grid with its edge bars and tap pins, and the keep-out
-at the south-west corner). It is drawn by scripts/layout_picture.py from the
-global-route database's DEF.
+The picture is run 17 after detailed routing and fill (cell and macro
+outlines, the TopMetal1 grid with its edge bars and tap pins, TopMetal1
+signal wires across the inner macro rows, and the keep-out at the south-west
+corner). It is drawn by scripts/layout_picture.py from the final DEF.
 
-**The block is not signed off.** Run 14 has placed it, built the clock tree and
-routed it globally with the RTL at freeze. Detailed routing, GDS and a whole
-`signoff run` had not finished when these figures were taken. The open items
-are listed at the end of this file.
+**The block is not signed off.** Run 17 (flow of commit fdadfc4, with the derived
+outline) has been placed, given its tree, routed, filled and streamed, and a
+whole `signoff run` has been made on it. The detailed route was stopped after
+its fifth iteration with about 9,900 violations left, so routing, LVS, DRC,
+antennas and timing fail. Every failing item is listed in signoff/pending,
+and the open items are at the end of this file.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.149 ns, TNS -3.21 ns; -0.025 ns after the tree and its repair (flow SDC, placement parasitics) | 14 |
-| Hold | no violation after repair | met with a 50 ps margin after the tree, 399 hold buffers (flow SDC, both corners) | 14 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.190 ns; +0.006 ns after the tree and its repair (flow SDC, placement parasitics); sign-off on the routed layout: setup WNS -1.67 ns, 341 endpoints (fail, no ECO yet) | 17 |
+| Hold | no violation after repair | met with a 50 ps margin after the tree with 309 hold buffers; sign-off on the routed layout: -0.14 ns at SRAM A_DIN in func, -1.09 ns on the configuration transfer in capture and shift (fail) | 17 |
 | Throughput | 2,048 cycles a tile | 2,048 (`FIGURE tile_cycles` of `test=workload`) | bench |
-| Function | bench passes, 90% coverage, mutant bars | 12 runs pass; 99.8% of lines and 99.5% of branches; mutants 29 of 30 and 19 of 20 caught, both survivors argued equivalent in the verification plan | bench |
-| Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv, rtl and gatesim pass on the tree database | 14 |
-| Size | about 32,000 cells | 50,535 placed cells without buffers, 90,050 synthesised cells with ABC's buffers | 14 |
-| Outline | twice as wide as tall, 52% utilisation | derived at RTL freeze: core 2,993 x 1,497 um, die about 3,236 x 1,618 um; run 14 used the trial core of 2,880 x 1,440 um (56.2% after global routing) | 14 |
-| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire; placement and routing blockage on every layer (`make check-targets`) | 14 |
-| Pin edges | stream in west, out east, ring and TAP north | as specified (`make check-targets`) | 14 |
-| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 | 14 |
-| Scan | 8 balanced chains, full scan | 8 chains of 868 flops, lockup latch where a chain changes clock; shift through every chain simulated on the tree netlist (`make scan-shift`) | 14 |
-| Memory BIST | through the TAP on the netlist | passes on the tree netlist, clean and with shorted data bits (`make bist-netlist`) | 14 |
-| Reset | no control output unknown after reset | passes on the tree netlist (`make reset-xcheck`) | 14 |
-| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 700 ps, 3.19 ns at the slow corner, placement parasitics (fail) | 14 |
-| Clock trunks | twice minimum width to the last level (DR-10) | not met: the router does not finish with any width or spacing rule on the trunk nets, so the flow routes them at default width | 13 |
-| Global routing | no overflow | 144 overflows after 30 congestion iterations, over the chroma pairs | 14 |
-| IR drop | under 2% at 1.25 times peak power | 14.4 mV (1.20%) on VDD, 13.0 mV on VSS, fed at the five taps on the tree database, with an assumed 76 mW spread by default activity; no workload power yet | 14 |
-| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails at 84.3% of the derated limit (fail), every other layer and via within 40%; same assumed load | 14 |
+| Function | bench passes, 90% coverage, mutant bars | sign-off's bench, coverage and mutants pass; both mutant survivors argued equivalent in the verification plan | 17 |
+| Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv, rtl and gatesim pass on the final netlist | 17 |
+| Size | about 32,000 cells | 50,535 placed cells without buffers, 90,050 synthesised cells with ABC's buffers | 17 |
+| Outline | twice as wide as tall, 52% utilisation | core 2,993 x 1,501 um, die 3,243 x 1,622 um, derived at RTL freeze; 50.8% placed | 17 |
+| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire; placement and routing blockage on every layer (`make check-targets`) | 17 |
+| Pin edges | stream in west, out east, ring and TAP north | as specified (`make check-targets`) | 17 |
+| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 | 17 |
+| Scan | 8 balanced chains, full scan | 8 chains of 868 flops; shift through every chain passes on the final netlist (`make scan-shift`) | 17 |
+| Memory BIST | through the TAP on the netlist | passes on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 17 |
+| Reset | no control output unknown after reset | passes on the final netlist (`make reset-xcheck`) | 17 |
+| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 408 ps and 1.71 ns at the slow corner, extracted (`make clock-check` on the final database); skew fails | 17 |
+| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,323 trunk segments at minimum width, since the router does not finish with a width or spacing rule on the trunks | 17 |
+| Global routing | no overflow | 21 overflows on Metal3 and Metal5 over the chroma pairs, five congestion iterations | 17 |
+| Power | about 76 mW expected (plan) | 111.8 mW on the workload, typical corner, extracted (sign-off's power) | 17 |
+| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes; `make grid-check` at 1.25 x 111.8 mW, fed at the five taps: 1.72% on VDD, 1.71% on VSS | 17 |
+| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails at 195% of the derated limit (fail); Metal5 73%, every other layer and via under 30% | 17 |
+| BIST power (DR-8) | below the workload's | 112.2 mW in half 0's March window against 111.8 mW (ratio 1.004, fail); within the grid's 1.25 x load | 17 |
 
-Run numbers refer to the run table in runs/. The early sign-off run
-(`signoff run --early`) passes on the placed database of run 14: lock, sdc,
-constrained and exceptions. This is a flat block, so flat timing across a
-hierarchy does not apply.
+Run numbers refer to the run table in runs/. The grid check ran on the tree
+database of run 17 with the final power table, since OpenROAD's
+`write_pg_spice` stops with `map::at` on the routed one. This is a flat block,
+so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
 
@@ -80,36 +84,40 @@ NumPy, all as installed on the build machine, and the IHP SG13G2 PDK in
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-targets` | the floorplan and scan target check |
+| `make gds` | the flow to the routed database, the ECO stage and GDS |
+| `make scan-shift`, `make bist-netlist`, `make reset-xcheck` | netlist simulations (`NETLIST=`) |
+| `make clock-check`, `make grid-check` | skew, insertion and trunk widths; drop and electromigration |
+| `make antenna-strict` | the kit's antenna deck with diodes counted per layer, on the final GDS |
 | `make signoff` | the whole flow to GDS and the whole sign-off run |
 
 Test command (what CI runs): `make ci`.
 
 ## Open items
 
-- Detailed routing, antenna repair, fill, GDS and the whole `signoff run` in
-  func, capture and shift at both corners have not finished. Run 14's
-  detailed route was at 3,534 violations after its eighth iteration. DRC, LVS,
-  extracted timing, workload power and IR drop at that power are therefore not
-  measured, and signoff/pending is not written yet.
-- Repair after global routing is skipped, because each incremental route
-  after it ran for over 25 minutes with overflow left (run 14). Slew,
-  capacitance and timing on the routed database are left to an ECO stage,
-  which is not written yet.
-- Global routing leaves 144 overflows over the chroma pairs (run 14).
-- Clock tree: insertion and skew over the plan's figures (run 14). The clock
-  gates are balanced on a tree of their own at the root.
-- The clock trunk rule (DR-10) is not applied, since the router does not finish
-  with it (run 13).
-- SRAM pins get no antenna diodes of their own. The LEF abstracts carry no
-  antenna values, so `check_antennas` cannot see those nets, and the kit's
-  stricter antenna deck has not been run.
-- The floorplan still has the trial core; the outline derived at RTL freeze is
-  not applied yet.
-- Electromigration on the Metal1 rails at 84.3% of the derated limit, over the
-  80% allowed (run 14, assumed load). The grid check with the workload's own
-  power has not been run.
+Each failing item of the whole sign-off run is in signoff/pending with its
+figure. By class:
+
+- Detailed routing was stopped after five iterations (9,915 violations, run
+  17), because each iteration removed only 3 to 6% of those left. Routing,
+  LVS (108 shorts) and DRC fail on it. Most of what is left is signal wire
+  against the macro grid's Metal4 and Metal5 straps and the TopMetal1 straps
+  along the inner rows.
+- The post-route antenna repair did not run: 332 nets over the ratio, up to
+  454 on Metal3. The strict antenna deck (`make antenna-strict`) has not run
+  on this GDS.
+- The ECO stage (`flow/eco.tcl`, `make eco`) is written but has run only in
+  part, on a global-route database. Slew (451 pins at the slow corner),
+  capacitance, fanout, setup and hold on the routed layout wait for it.
+- Hold in capture and shift on the configuration transfer registers, which
+  cross from `ring_clk` to `clk` and are timed as one clock in the test
+  modes.
+- Clock skew 408 ps against the plan's 300 ps; clock slew at five chroma
+  capture registers (282 ps at the typical corner).
+- The clock trunk rule (DR-10) is not applied, since the router does not
+  finish with it (run 13).
+- Electromigration on the Metal1 rails at 195% of the derated limit.
+- The workload draws 111.8 mW against the plan's 76 mW, and the BIST window
+  1.004 times that.
 - The flow SDC times `scan_en` at the functional clock, stricter than any mode.
 - The two surviving mutants are argued equivalent in the verification plan,
   not proved.
-- The netlist BIST with the alternating background has run on the synthesised
-  and tree netlists, not on a routed one.
