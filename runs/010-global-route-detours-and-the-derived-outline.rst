@@ -150,6 +150,9 @@ The flow's own final report read a slow WNS of -1.05 ns and a TNS of
 +-------------+---------------------------------------------------------------+
 | lvs         | fail: 108 shorts                                              |
 +-------------+---------------------------------------------------------------+
+| drc         | fail: 11 of 14 rules, among them TM1.b (873), M5.b (502),     |
+|             | M4.b (393), M4.e (136), M2.b (82); the deck took 80 minutes   |
++-------------+---------------------------------------------------------------+
 | antenna     | fail: 332 nets, ratio up to 454 on Metal3                     |
 +-------------+---------------------------------------------------------------+
 | slack       | fail: func setup -1.67 ns (slow, 341 endpoints); func hold    |
@@ -165,7 +168,8 @@ The flow's own final report read a slow WNS of -1.05 ns and a TNS of
 
 Every failing item is a row of ``signoff/pending``. The pending list was
 written from this run, after it had started, so the run's own verdict is
-FAIL rather than OPEN.
+FAIL rather than OPEN (22 passed; routing, antenna, drc, lvs, slack, clocks
+and electrical failed). Its figures are in ``runs/signoff.csv``.
 
 The project's own checks on the same layout:
 
