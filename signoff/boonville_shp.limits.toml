@@ -85,3 +85,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_tile_cycles"       # FIGURE tile_cycles from the sustained workload
 max = 2048
+
+# Outline fixed at RTL freeze: 52% utilisation of the core less the keep-out,
+# die 3,243 x 1,622 um, twice as wide as tall
+[[goal]]
+figure = "die_area_um2"
+min = 5240000
+max = 5270000
