@@ -15,6 +15,13 @@ PIN_STRIP = 20.0          # low-density strip along each macro pin edge
 PIN_STRIP_DENSITY = 40.0  # percent
 CAPTURE_DEPTH = 30.0      # band in front of the pins for the capture register
 CHANNEL_DENSITY = 50.0    # percent, in the outer rows' channel
+# Gaps between the macros of each inner row. Over a macro only Metal5 and
+# TopMetal1 are free, so without them every outer-row net that reaches the
+# spine crosses an inner row on TopMetal1 (run 17: 9,169 of 9,915 router
+# violations over the inner rows). A gap of 100 um gives about 400 free tracks
+# on Metal2 and Metal4 together.
+INNER_GAP = 100.0
+INNER_GAP_DENSITY = 30.0  # percent, in the gaps
 
 # SUPPLY (um)
 BAR_WIDTH = 20.0          # TopMetal1 bars along the north and south edges
@@ -162,15 +169,18 @@ def place_rows(macros, core, grid):
     for half, field in ((0, "north"), (1, "south")):
         inner = [take(macros, pattern.format(h=half)) for pattern in INNER_ROW]
         outer = [take(macros, pattern.format(h=half)) for pattern in OUTER_ROW]
-        for row in (inner, outer):
-            row_width = sum(macro.width for macro in row)
+        for row, gap in ((inner, INNER_GAP), (outer, 0.0)):
+            row_width = sum(macro.width for macro in row) + gap * (len(row) - 1)
             start = lx + (width - row_width) / 2.0
             if field == "south":
                 start = max(start, lx + KEEPOUT + HALO)
             x = lx + grid.snap(start - lx, grid.site_width, up=True)
             for macro in row:
                 macro.x = x
-                x = grid.fine(x + macro.width)
+                if gap:
+                    x = lx + grid.snap(x + macro.width + gap - lx, grid.site_width, up=True)
+                else:
+                    x = grid.fine(x + macro.width)
         inner_height = max(macro.height for macro in inner)
         outer_height = max(macro.height for macro in outer)
         if field == "north":
@@ -249,6 +259,17 @@ def capture_bands(macros):
         else:
             bands.append((wrapper, x1, y2 + HALO, x2, y2 + HALO + CAPTURE_DEPTH))
     return bands
+
+
+def inner_gaps(inner):
+    # The gaps between neighbouring macros of an inner row, halo to halo.
+    found = []
+    row = sorted(inner, key=lambda macro: macro.x)
+    for left, right in zip(row, row[1:]):
+        y1 = min(left.y, right.y) - HALO
+        y2 = max(left.y + left.height, right.y + right.height) + HALO
+        found.append((left.x + left.width + HALO, y1, right.x - HALO, y2, INNER_GAP_DENSITY))
+    return found
 
 
 def channels(rows):
@@ -359,6 +380,7 @@ def main():
     placed = rows + chroma
 
     partial = blockages(placed, core) + channels([(outer[0], inner[0]), (outer[1], inner[1])])
+    partial += inner_gaps(inner[0]) + inner_gaps(inner[1])
     inner_rows = []
     for half in (0, 1):
         inner_rows.append((min(m.x for m in inner[half]), min(m.y for m in inner[half]),

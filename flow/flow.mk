@@ -31,11 +31,11 @@ synth: $(MACRO_LIBS)
 # ORFS tracks its own inputs only, by date. Our scripts and constraints are
 # tracked by content: when a stage's sources change, that stage's results are
 # cleared, and ORFS rebuilds the stages behind it.
-PLACE_SOURCES = flow/config.mk $(wildcard constraints/*.sdc) $(addprefix flow/,floorplan_init.tcl floorplan.py \
+PLACE_SOURCES = flow/config.mk $(wildcard constraints/*.sdc) $(addprefix flow/,floorplan_init.tcl floorplan.py macro_layers.tcl \
 	scan_replace.tcl make_tracks.tcl fastroute.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_edges.tcl pins.tcl \
 	scan_stitch.tcl capture_place.tcl place_resize.tcl place_repair.tcl)
 CTS_SOURCES = flow/cts_prepare.tcl flow/cts_repair.tcl
-ROUTE_SOURCES = flow/route_layers.tcl flow/macro_diodes.tcl flow/supply_connect.tcl
+ROUTE_SOURCES = flow/route_layers.tcl flow/macro_layers.tcl flow/macro_diodes.tcl flow/supply_connect.tcl
 stage_sources = mkdir -p $(FLOW_RESULTS); \
 	sum=`cat $(2) | sha1sum | cut -c1-40`; \
 	if [ "$$sum" != "`cat $(FLOW_RESULTS)/$(1).sources 2>/dev/null`" ]; then \

@@ -32,10 +32,17 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # MACRO GRID
-# The SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4 across their height.
-# Metal5 straps cross them and meet the TopMetal1 straps above.
-define_pdn_grid -name sram -macro -grid_over_boundary -voltage_domains CORE -halo {2 2 2 2} \
+# The SRAMs bring VDD! (periphery, the 39 um next to the pin edge), VDDARRAY!
+# (the array) and VSS! up on Metal4 across their height. Metal5 strap pairs
+# cross them inside each macro's outline and meet the TopMetal1 straps above.
+# Three pairs of 3 um at 36 um carry a macro's current with margin (an
+# SRAM draws under 4 mA in the BIST window, a 3 um Metal5 strap may carry
+# 2.9 mA at the derated limit) and reach both the periphery and the array
+# pins in either orientation. They stay inside the outline, so the halo and
+# the channels keep Metal5 and Via4 for signals. Run 17's grid (3 um every
+# 20 um, over the halo) took 30% of Metal5 over the macros; these take 15%.
+define_pdn_grid -name sram -macro -voltage_domains CORE -halo {2 2 2 2} \
   -cells {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 20.0 -offset 6.0
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -spacing 2.0 -pitch 36.0 -offset 10.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

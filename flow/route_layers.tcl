@@ -1,13 +1,16 @@
 # Metal2 is crowded by the cells' pins and is held back most. The packer strip
 # east of the chroma pairs overflowed with heavier adjustments (0.65 on Metal2,
-# 0.5 on Metal3), so the others are light. TopMetal1 is the only layer that
-# crosses the macro rows north to south, so it keeps its full capacity.
+# 0.5 on Metal3), so the others are light. TopMetal1's tracks are laid at its
+# width plus spacing (make_tracks.tcl), so its capacity is what fits. Metal5
+# and TopMetal1 carry the via stacks of the long crossings and are held back a
+# little more than Metal4.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
-set_global_routing_layer_adjustment TopMetal1 0.0
+set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0.1
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+source $::env(FLOW_SCRIPTS)/macro_layers.tcl
 
 # The tree builder puts a spacing rule on its root nets. With any rule left,
 # the router drops it one net at a time, 30 congestion iterations apart, and
@@ -31,10 +34,12 @@ utl::info FLW 950 "Took the non-default rule off $rule_nets nets"
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose"
 
 # REPAIR AFTER GLOBAL ROUTING
-# With overflow left in the packer strip, each incremental route after a
-# repair ran for over 25 minutes on one thread (run 14). Repair and antenna
-# diodes wait for the routed database: antennas in the detailed-route step,
-# slew and timing by ECO.
+# With overflow left, each incremental route after a repair ran for over 25
+# minutes (run 14), so repair and antenna repair after global routing run only
+# when the first route leaves no overflow. The global router writes a
+# congestion report entry for each overflowing edge; the report is removed
+# before the route so that an old one is not read. Without them, antennas
+# wait for the detailed-route step, slew and timing for the ECO stage.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
@@ -46,7 +51,27 @@ if {[info commands orfs_global_route] eq ""} {
     if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
       lappend args -allow_congestion
     }
+    set first [expr {"-start_incremental" ni $args && "-end_incremental" ni $args}]
+    set report [lindex $args [expr {[lsearch -exact $args -congestion_report_file] + 1}]]
+    if {$first && $report ne "" && [string match "-*" $report] == 0} {
+      file delete -force $report
+    }
     orfs_global_route {*}$args
+    if {$first} {
+      set overflows 0
+      if {$report ne "" && [file exists $report]} {
+        set stream [open $report]
+        set overflows [regexp -all -line {overflow:[0-9]+} [read $stream]]
+        close $stream
+      }
+      if {$overflows == 0} {
+        set ::env(SKIP_INCREMENTAL_REPAIR) 0
+        set ::env(SKIP_ANTENNA_REPAIR) 0
+        utl::info FLW 951 "No overflow after global routing: repair and antenna repair follow"
+      } else {
+        utl::info FLW 952 "$overflows overflowing edges after global routing: repair waits for the ECO stage"
+      }
+    }
   }
 }
 
