@@ -167,6 +167,18 @@ foreach {name value} $::grid(resistance) {
 set_pdnsim_net_voltage -net $::grid(power_net) -voltage $::grid(supply)
 set_pdnsim_net_voltage -net $::grid(ground_net) -voltage 0.0
 
+# FILL CELLS
+# Fill cells are deleted in memory before the solve. They draw no current,
+# and their supply pins only repeat the rail metal beneath them.
+set fill [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fill [string map {\\ {}} [$inst getName]] 1
+    odb::dbInst_destroy $inst
+  }
+}
+puts "FILL [dict size $fill]"
+
 # INSTANCE POWER
 set names [dict create]
 foreach inst [$block getInsts] {
@@ -177,24 +189,45 @@ gets $stream
 set applied 0
 set missing 0
 set total 0.0
+set powered [dict create]
 while {[gets $stream line] >= 0} {
   set fields [split $line \t]
   set name [lindex $fields 0]
   set watts [expr {$::grid(scale) * [lindex $fields 5]}]
+  if {[dict exists $fill $name]} {
+    if {$watts != 0} { error "fill instance $name has $watts W in the power table" }
+    continue
+  }
   if {![dict exists $names $name]} {
     incr missing
     if {$missing <= 5} { puts "MISSING_INSTANCE $name" }
     continue
   }
-  if {$watts > 0} {
-    set_pdnsim_inst_power -inst [dict get $names $name] -power $watts
-    incr applied
-    set total [expr {$total + $watts}]
-  }
+  # Zero rows are applied too. write_pg_spice looks up a current for every
+  # supply pin in the grid and stops with map::at on an instance without one.
+  set_pdnsim_inst_power -inst [dict get $names $name] -power $watts
+  dict set powered $name 1
+  incr applied
+  set total [expr {$total + $watts}]
 }
 close $stream
 puts "LOAD $applied $missing $total"
 if {$missing > 0} { error "$missing instances of the power table are not in the database" }
+
+set unpowered 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict exists $powered $name]} { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getName] in [list $::grid(power_net) $::grid(ground_net)]} {
+      incr unpowered
+      if {$unpowered <= 5} { puts "UNPOWERED_INSTANCE $name" }
+      break
+    }
+  }
+}
+if {$unpowered > 0} { error "instances on the grid without a row in the power table: $unpowered" }
 
 # TAPS AND SOLVE
 foreach net_name [list $::grid(power_net) $::grid(ground_net)] voltage [list $::grid(supply) 0.0] {
@@ -562,7 +595,14 @@ def analyse(arguments):
     if distributed <= 0:
         raise CannotRun(f"{table} sums to no power")
     workload = arguments.workload_mw / 1e3 if arguments.workload_mw else distributed
-    scale = arguments.load_factor * workload / distributed
+    bist = None
+    if arguments.bist is not None:
+        bist_mw, bist_source = figure_mw(arguments.bist)
+        if bist_mw <= 0:
+            raise CannotRun(f"the BIST window's power ({bist_source}) must be above zero")
+        bist = bist_mw / 1e3
+    reference = max(workload, bist or 0.0)
+    scale = arguments.load_factor * reference / distributed
 
     resistance = []
     for layer in grid_layers:
@@ -595,18 +635,18 @@ def analyse(arguments):
 
     say(f"Database: {arguments.odb}")
     say(f"Power distribution: {source}, {distributed * 1e3:.2f} mW")
-    if arguments.workload_mw:
-        say(f"Workload power: {arguments.workload_mw:.2f} mW (given); instance powers scaled by "
-            f"{arguments.load_factor} x {workload * 1e3:.2f} / {distributed * 1e3:.2f} = {scale:.4f}")
-    else:
-        say(f"Workload power: {workload * 1e3:.2f} mW (the table's sum); instance powers scaled by {scale:.4f}")
-    say(f"Load analysed: {applied * 1e3:.2f} mW = {arguments.load_factor} x workload, "
+    say(f"Workload power: {workload * 1e3:.2f} mW ({'given' if arguments.workload_mw else 'the table sum'})")
+    if bist is not None:
+        say(f"BIST window power: {bist * 1e3:.2f} mW ({bist_source})")
+    say(f"Reference power: {reference * 1e3:.2f} mW (the larger); instance powers scaled by "
+        f"{arguments.load_factor} x {reference * 1e3:.2f} / {distributed * 1e3:.2f} = {scale:.4f}")
+    say(f"Load analysed: {applied * 1e3:.2f} mW = {arguments.load_factor} x reference, "
         f"{arguments.supply:.2f} V, sources at the {TAP_LAYER} pins only, LEF resistances")
     say()
 
     # Drop
     limit_v = arguments.supply * arguments.drop_limit_pct / 100
-    say(f"Static drop at {arguments.load_factor} x workload (limit {arguments.drop_limit_pct:.2f}% = {limit_v * 1e3:.1f} mV)")
+    say(f"Static drop at {arguments.load_factor} x reference (limit {arguments.drop_limit_pct:.2f}% = {limit_v * 1e3:.1f} mV)")
     say(f"{'Rail':6}{'Taps':>6}{'Solved mW':>11}{'Drop mV':>10}{'Drop %':>9}  Result")
     results = {}
     for net, supply in ((POWER_NET, arguments.supply), (GROUND_NET, 0.0)):
@@ -639,23 +679,24 @@ def analyse(arguments):
             say(f"{name:16}" + "".join(f"{cell[0] * 1e3:>10.2f}" if cell else f"{'-':>10}" for cell in cells))
     say()
 
-    say(f"Electromigration at {arguments.load_factor} x workload: LEF DC limit, x {DERATING} derated, "
-        f"x {MARGIN} allowed (wires mA/um, vias mA a cut)")
-    say(f"{'Layer':10}{'LEF':>7}{'Derated':>9}{'Allowed':>9}{POWER_NET + ' worst':>11}{GROUND_NET + ' worst':>11}"
+    say(f"Electromigration at {arguments.load_factor} x reference: LEF DC limit, {DERATING:.0%} of it (derated), "
+        f"{MARGIN:.0%} of the derated limit (allowed); wires mA/um, vias mA a cut")
+    say(f"{'Layer':10}{'LEF':>7}{f'{DERATING:.0%}':>8}{f'{MARGIN:.0%}':>8}{POWER_NET + ' worst':>11}{GROUND_NET + ' worst':>11}"
         f"{'Of derated':>12}  Result  Worst place")
     for layer in grid_layers:
-        cells = [results[net][0].get(layer["name"]) for net in (POWER_NET, GROUND_NET)]
-        if not any(cells):
-            continue
         derated = layer["dc_limit"] * DERATING
         allowed = derated * MARGIN
-        peak = max((cell for cell in cells if cell), key=lambda cell: cell[0])
+        head = f"{layer['name']:10}{layer['dc_limit']:>7.3g}{derated:>8.3f}{allowed:>8.3f}"
+        cells = [results[net][0].get(layer["name"]) for net in (POWER_NET, GROUND_NET)]
+        if not any(cells):
+            say(head + f"{'-':>11}{'-':>11}{'-':>12}  -       no grid wire on this layer")
+            continue
+        peak, net = max(((cell, net) for cell, net in zip(cells, (POWER_NET, GROUND_NET)) if cell), key=lambda pair: pair[0][0])
         ratio = peak[0] / derated
         passed = ratio <= MARGIN
         place = peak[1]
-        say(f"{layer['name']:10}{layer['dc_limit']:>7.3g}{derated:>9.3f}{allowed:>9.3f}"
-            + "".join(f"{cell[0]:>11.4f}" if cell else f"{'-':>11}" for cell in cells)
-            + f"{100 * ratio:>11.1f}%  {'PASS' if passed else 'FAIL'}    ({place[1]:.1f}, {place[2]:.1f}) {place[3]}")
+        say(head + "".join(f"{cell[0]:>11.4f}" if cell else f"{'-':>11}" for cell in cells)
+            + f"{100 * ratio:>11.1f}%  {'PASS' if passed else 'FAIL'}    {net} ({place[1]:.1f}, {place[2]:.1f}) {place[3]}")
         if not passed:
             failures.append(f"{layer['name']} at {100 * ratio:.1f}% of the derated limit")
     for net in (POWER_NET, GROUND_NET):
@@ -748,6 +789,8 @@ def main():
     grid.add_argument("--odb", required=True)
     grid.add_argument("--power", help="instance power table of the workload (instance ... total_w)")
     grid.add_argument("--workload-mw", type=float, help="workload power; the instance powers are scaled to it")
+    grid.add_argument("--bist", help="BIST window power (mW, an instance power table or a sign-off report.json); "
+                      "the load is sized on the larger of it and the workload")
     grid.add_argument("--sdc", help="constraints for the power run (default: beside the database)")
     grid.add_argument("--activity", help="VCD or SAIF file for the power run")
     grid.add_argument("--scope", default="", help="instance of the design in the activity file")
