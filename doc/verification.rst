@@ -886,3 +886,75 @@ Not checked
   not judged. On ``4_cts.odb`` with the clock alone the worst such strip reads
   267% of the derated Metal1 limit, inside a cell pin at (2,798.7, 755.9).
 - Dynamic drop, and the drop at the supplies of the slow and fast corners.
+
+Own checks on bad inputs
+------------------------
+
+Each own check has a ``[[fault]]`` entry in ``signoff/boonville_shp.toml``,
+which sign-off's faults check plants in a throw-away copy of the project. The
+bad input is made by committed means only, either a patch under
+``tests/faults/`` (its first lines say it is a deliberate test bug) or
+``scripts/make_fault.py``, which edits the copy's built netlist or database in
+place. The check must pass on the clean copy, exit non-zero on the bad one and
+print the ``says`` line. Entries that need the layout carry ``release = true``
+and are planted only at a release, on the final build.
+
++---------------+------------------------------------------------+-------------------------------------------------+-----------------------+
+| Check         | Bad input                                      | Line printed                                    | Run                   |
++===============+================================================+=================================================+=======================+
+| reset-xcheck  | RTL with the reset of                          | ``FAIL s_axis_tready unknown in 18877 of 19800  | RTL of the repository |
+| (``--rtl``)   | ``u_config_core.set_valid`` removed            | samples, first at 1123.0 ns, last value x``     | (no layout)           |
+|               | (``set_valid_no_reset.patch``)                 |                                                 |                       |
++---------------+------------------------------------------------+-------------------------------------------------+-----------------------+
+| check-targets | ``_082269_`` (``sg13g2_nand2_1``) moved to     | ``FAIL keep-out clear: keep-out (124.80, 60.48, | run 17,               |
+|               | (249.80, 185.48) um, inside the keep-out       | 374.80, 310.48) um holds 1 objects, first       | ``3_place.odb``       |
+|               | (``keepout-cell``)                             | ['cell _082269_']``                             |                       |
++---------------+------------------------------------------------+-------------------------------------------------+-----------------------+
+| bist-netlist  | ``A_BIST_DIN[3]`` of ``u_mem_gain_h0.u_macro`` | ``FAIL fail bits [8], expected []`` in the      | run 17,               |
+|               | tied to 0 (``tie``)                            | clean run, ``BIST NETLIST FAIL: 3 of 3 runs``   | ``6_final.v``         |
++---------------+------------------------------------------------+-------------------------------------------------+-----------------------+
+| scan-shift    | ``SCD`` of the first flop of chain 3,          | ``chain 3: length none, expected 868, FAIL,     | run 17,               |
+|               | ``u_sharpener.held_centre[2][8]$_DFFE_PP_``,   | pattern not seen: 487 of 964 bits differ at     | ``6_final.v``         |
+|               | tied to 0 (``scan-break``)                     | length 868``, ``SCAN SHIFT FAIL: 1 of 8         |                       |
+|               |                                                | chains``                                        |                       |
++---------------+------------------------------------------------+-------------------------------------------------+-----------------------+
+
+The reset entry was run by sign-off's faults check on the repository
+(``signoff run --only faults``). It passed the clean copy (``RESET XCHECK
+PASS``) and was caught in 15 s. The three layout entries are planted only at
+a release, so they were run by the same check on a copy of the project whose
+build held run 17's ``3_place.odb``, ``6_final.v`` (in place of the ECO
+variant's) and ``scan_chains.rpt``, with ``release = true`` dropped. Each
+clean copy passed (``CHECK TARGETS PASS``, ``BIST NETLIST PASS``, ``SCAN SHIFT
+PASS``), and all three faults were caught, in 474 s together with two jobs.
+At a release the BIST and scan entries read the ECO variant's ``6_final.v``,
+on which they have not run yet.
+
+The first BIST entry tied ``A_DIN[3]`` of the same macro, and all three BIST
+runs passed. The BIST writes and reads through the macro's own BIST port
+(``A_BIST_DIN``, ``A_BIST_EN``), so it does not see the functional data
+inputs. The entry now ties the BIST data input instead. A broken functional
+input (``A_DIN``, ``A_ADDR``, ``A_WEN`` and the others) is therefore not found
+by the BIST. The read data ``A_DOUT`` serves both ports and is read by the
+BIST, as the stuck-bit run shows.
+
+Checks without an entry
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- clock-check and grid-check. On run 17 both fail without a fault (skew 408 ps
+  and trunk segments at minimum width, Metal1 rails at 195% of the derated
+  limit). A fault entry needs a clean copy that passes, so neither can have one
+  until these items pass. Their bad-input runs are the hand-made ones under
+  Clock and grid checks.
+- antenna-strict's report reader. It reads the report of ``make
+  antenna-strict``, which has not been made on run 17. It was seen to fail on
+  a one-marker database and on a missing file, as listed under Antenna, strict
+  deck, but not by a fault entry.
+- The view read-back check has no entry yet.
+
+On a routed database, check-targets cannot evaluate ``keep-out clear``. This
+OpenROAD's Python has no ``odb.dbWireShapeItr``, and on run 17's
+``6_final.odb`` the target prints ``FAIL keep-out clear: not evaluated
+(AttributeError: module 'odb' has no attribute 'dbWireShapeItr')``. The entry
+therefore runs on the placed database, where the nets have no wires, and
+wires in the keep-out are not checked by check-targets.

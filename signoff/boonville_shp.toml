@@ -121,3 +121,36 @@ reason = "fail flags stop changing before the done flag rises; the TAP reads the
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from one clock to another"
+
+
+# FAULTS
+# Each own check on a bad input. scripts/make_fault.py damages the copy's
+# built file in place, so the command reads the usual path.
+[[fault]]
+patch = "tests/faults/set_valid_no_reset.patch"
+command = "python3 scripts/reset_xcheck.py --rtl"
+says = "FAIL s_axis_tready unknown"
+
+[[fault]]
+name = "keepout_cell"
+build = "openroad -python -exit scripts/make_fault.py -- keepout-cell --odb build/flow/results/ihp-sg13g2/boonville_shp/base/3_place.odb"
+command = "openroad -python -exit scripts/check_targets.py -- --odb build/flow/results/ihp-sg13g2/boonville_shp/base/3_place.odb --config flow/config.mk"
+says = "FAIL keep-out clear"
+needs = ["build/flow/results/ihp-sg13g2/boonville_shp/base/3_place.odb"]
+release = true
+
+[[fault]]
+name = "sram_din_tied"
+build = "python3 scripts/make_fault.py tie --netlist build/flow/results/ihp-sg13g2/boonville_shp/$variant/6_final.v --instance u_mem_gain_h0.u_macro --pin 'A_BIST_DIN[3]' --value 0"
+command = "python3 scripts/bist_netlist.py --netlist build/flow/results/ihp-sg13g2/boonville_shp/$variant/6_final.v --jobs 2"
+says = "FAIL fail bits [8], expected []"
+needs = ["build/flow/results/ihp-sg13g2/boonville_shp/$variant/6_final.v"]
+release = true
+
+[[fault]]
+name = "scan_chain_broken"
+build = "python3 scripts/make_fault.py scan-break --netlist build/flow/results/ihp-sg13g2/boonville_shp/$variant/6_final.v --chains build/flow/reports/ihp-sg13g2/boonville_shp/base/scan_chains.rpt --chain 3"
+command = "python3 scripts/scan_shift.py --netlist build/flow/results/ihp-sg13g2/boonville_shp/$variant/6_final.v --chains build/flow/reports/ihp-sg13g2/boonville_shp/base/scan_chains.rpt"
+says = "SCAN SHIFT FAIL: 1 of 8 chains"
+needs = ["build/flow/results/ihp-sg13g2/boonville_shp/$variant/6_final.v"]
+release = true
