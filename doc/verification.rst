@@ -890,8 +890,9 @@ Not checked
 Own checks on bad inputs
 ------------------------
 
-Each own check has a ``[[fault]]`` entry in ``signoff/boonville_shp.toml``,
-which sign-off's faults check plants in a throw-away copy of the project. The
+Four of the own checks have a ``[[fault]]`` entry in
+``signoff/boonville_shp.toml``, which sign-off's faults check plants in a
+throw-away copy of the project. The
 bad input is made by committed means only, either a patch under
 ``tests/faults/`` (its first lines say it is a deliberate test bug) or
 ``scripts/make_fault.py``, which edits the copy's built netlist or database in
