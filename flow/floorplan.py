@@ -22,6 +22,10 @@ CHANNEL_DENSITY = 50.0    # percent, in the outer rows' channel
 # on Metal2 and Metal4 together.
 INNER_GAP = 100.0
 INNER_GAP_DENSITY = 30.0  # percent, in the gaps
+# Room between the keep-out and the south inner row. With the row centred,
+# only the 5 um halo was left there and global routing put wires through the
+# keep-out (run 18).
+KEEPOUT_PASSAGE = 60.0
 
 # SUPPLY (um)
 BAR_WIDTH = 20.0          # TopMetal1 bars along the north and south edges
@@ -173,7 +177,7 @@ def place_rows(macros, core, grid):
             row_width = sum(macro.width for macro in row) + gap * (len(row) - 1)
             start = lx + (width - row_width) / 2.0
             if field == "south":
-                start = max(start, lx + KEEPOUT + HALO)
+                start = max(start, lx + KEEPOUT + HALO + (KEEPOUT_PASSAGE if gap else 0.0))
             x = lx + grid.snap(start - lx, grid.site_width, up=True)
             for macro in row:
                 macro.x = x
@@ -259,6 +263,19 @@ def capture_bands(macros):
         else:
             bands.append((wrapper, x1, y2 + HALO, x2, y2 + HALO + CAPTURE_DEPTH))
     return bands
+
+
+def chroma_gap(chroma):
+    # The band between the two pairs holds both facing pin edges and the
+    # traffic from the spine to the packer strip (overflow there in runs 17
+    # and 18), so cells are thinned out beyond the pin strips.
+    upper_pair = [macro for macro in chroma if re.search(r"_h0_", macro.name)]
+    lower_pair = [macro for macro in chroma if re.search(r"_h1_", macro.name)]
+    x1 = min(macro.x for macro in chroma)
+    x2 = max(macro.x + macro.width for macro in chroma)
+    y1 = max(macro.y + macro.height for macro in lower_pair) + HALO + PIN_STRIP
+    y2 = min(macro.y for macro in upper_pair) - HALO - PIN_STRIP
+    return [(x1, y1, x2, y2, CHANNEL_DENSITY)]
 
 
 def inner_gaps(inner):
@@ -380,7 +397,7 @@ def main():
     placed = rows + chroma
 
     partial = blockages(placed, core) + channels([(outer[0], inner[0]), (outer[1], inner[1])])
-    partial += inner_gaps(inner[0]) + inner_gaps(inner[1])
+    partial += inner_gaps(inner[0]) + inner_gaps(inner[1]) + chroma_gap(chroma)
     inner_rows = []
     for half in (0, 1):
         inner_rows.append((min(m.x for m in inner[half]), min(m.y for m in inner[half]),
