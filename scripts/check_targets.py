@@ -149,13 +149,18 @@ def keepout_clear(design):
                     break
         wire = net.getWire()
         if wire is not None:
-            shapes = odb.dbWireShapeItr()
-            shapes.begin(wire)
-            shape = odb.dbShape()
-            while shapes.next(shape):
-                if overlaps(rect(shape.getBox()), design.keepout):
-                    found.append(f"wire of {net.getName()}")
-                    break
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            shape = odb.dbWirePathShape()
+            inside = False
+            while not inside and paths.getNextPath(path):
+                while paths.getNextShape(shape):
+                    if overlaps(rect(shape.shape.getBox()), design.keepout):
+                        inside = True
+                        break
+            if inside:
+                found.append(f"wire of {net.getName()}")
     detail = f"keep-out ({', '.join(f'{design.microns(v):.2f}' for v in design.keepout)}) um"
     if found:
         return False, detail + f" holds {len(found)} objects, first {found[:3]}"
