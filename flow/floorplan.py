@@ -35,7 +35,11 @@ LANDING_GAP = 14.0        # core edge to the inner bar, room for the jumpers
 MARGIN_NS = EDGE_GAP + 2 * BAR_WIDTH + BAR_GAP + LANDING_GAP
 STRAP_WIDTH = 4.0         # TopMetal1 straps over the core
 STRAP_PITCH = 150.0       # per net
-STRAP_KEEP = 2            # over an inner row only every second strap pair stays
+# Every strap pair crosses the inner rows. Run 17 cut every second pair there
+# to leave TopMetal1 to the outer rows' buses; with the gaps in the inner rows
+# the buses no longer need it (run 18: TopMetal1 6.9% used at global route),
+# and the cut straps raised the Metal1 rails' current beside the cuts.
+STRAP_KEEP = 1
 PIN_LENGTH = 20.0         # supply pin squares on the bars
 
 # Macro rows by name. Each half has an inner row that faces the spine and an
