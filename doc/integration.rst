@@ -7,33 +7,145 @@ video one 64 x 32 tile at a time. The system sends each tile as one packet on
 ``m_axis``. The block is configured over an 8-bit register ring and tested
 through an IEEE 1149.1 TAP, memory BIST and scan. Stream formats, registers and
 TAP instructions are defined in the boonville-shp interface specification, and
-the algorithm and schedule in the boonville-shp specification. These notes add
-what the chip team needs to connect and drive the block.
+the algorithm and schedule in the boonville-shp specification. These notes give
+what the chip team needs to place, connect, time and sign off the block.
 
-The block is not signed off yet. Its layout has been taken no further than
-placement, and the open items are listed at the end.
+The block is not signed off. The layout figures below come from run 17, whose
+detailed route was stopped with about 9,900 violations and which had no ECO
+pass. The final figures will come from the final run, and the views are
+rebuilt from it with ``make views``.
+
+Outline and keep-out
+--------------------
+
++--------------------------+-----------------------------------------------------------+
+| Item                     | Value (run 17)                                            |
++==========================+===========================================================+
+| Die (LEF ``SIZE``)       | 3,243.24 x 1,621.62 um, origin at the south-west corner   |
++--------------------------+-----------------------------------------------------------+
+| Core                     | 2,993.28 x 1,500.66 um from (124.80, 60.48)               |
++--------------------------+-----------------------------------------------------------+
+| Keep-out                 | 250 x 250 um at the core's south-west corner,             |
+|                          | (124.80, 60.48) to (374.80, 310.48)                       |
++--------------------------+-----------------------------------------------------------+
+| Keep-out obstruction     | (0, 0) to (374.80, 310.48), every layer to TopMetal2      |
++--------------------------+-----------------------------------------------------------+
+| Layers of the block      | Metal1 to TopMetal1; TopMetal2 belongs to the chip grid   |
++--------------------------+-----------------------------------------------------------+
+
+The keep-out holds no cell, wire, via or pin of the block. The block's
+database obstructs it out to the die corner on every routing and cut layer. In
+the LEF abstract, Metal1 to TopMetal1 are obstructed over the whole outline,
+and TopMetal2 only over the keep-out, so the chip grid can cross the rest of
+the block on TopMetal2.
+
+Pins
+----
+
+Signal pins are 0.72 x 0.20 um on Metal3 on the west and east edges and
+0.20 x 0.72 um on Metal2 on the north edge (``clk`` is 0.40 x 0.80 um on
+Metal3). No pin is on the south edge or in the keep-out. Within a group the
+order is the pin placer's, not the bit order, and the LEF gives every pin's
+place.
+
++-------+--------+----------------------------------------------------------+--------------------------+
+| Edge  | Layer  | Pins                                                     | Span along the edge (um) |
++=======+========+==========================================================+==========================+
+| west  | Metal3 | ``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tvalid``,   | y = 360.8 to 711.1       |
+|       |        | ``s_axis_tready``                                        |                          |
++-------+--------+----------------------------------------------------------+--------------------------+
+| west  | Metal3 | ``clk`` at the middle of the edge, then ``rst_n``        | y = 811.0, 823.6         |
++-------+--------+----------------------------------------------------------+--------------------------+
+| east  | Metal3 | ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``,   | y = 436.4 to 642.2       |
+|       |        | ``m_axis_tready``, ``m_axis_tlast``                      |                          |
++-------+--------+----------------------------------------------------------+--------------------------+
+| north | Metal2 | ``scan_in``, ``scan_out`` (interleaved)                  | x = 175.2 to 758.9       |
++-------+--------+----------------------------------------------------------+--------------------------+
+| north | Metal2 | ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``jtag_*``, | x = 731.0 to 760.8       |
+|       |        | ``test_mode``, ``scan_en``                               |                          |
++-------+--------+----------------------------------------------------------+--------------------------+
+| north | Metal2 | ``ring_out_*``                                           | x = 2,483.0 to 2,491.7   |
++-------+--------+----------------------------------------------------------+--------------------------+
+
+Supply taps
+-----------
+
+The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
+tied to ``VDD`` inside the block. The chip grid feeds each rail at five taps,
+which are 20 x 20 um pins on TopMetal1 reached from TopMetal2 through TopVia2.
+``VDD`` lies on the outer bar and ``VSS`` on the inner one, so the two pins of
+a tap sit side by side across the edge.
+
+The load for the taps is 1.25 times the larger of two typical-corner powers
+with extracted parasitics from run 17: the workload's 111.8 mW and the BIST
+window's 112.2 mW. That is 140.3 mW, or 116.9 mA a rail at 1.20 V.
+
++--------------+-------------------------+-------------------------+---------------+---------------+
+| Tap          | ``VDD`` pin centre (um) | ``VSS`` pin centre (um) | Equal split   | Solved split  |
+|              |                         |                         | (mA a pin)    | VDD / VSS, mA |
++==============+=========================+=========================+===============+===============+
+| north, W/4   | (810.8, 1,609.6)        | (810.8, 1,585.1)        | 23.4          | 36.1 / 35.7   |
++--------------+-------------------------+-------------------------+---------------+---------------+
+| north, 3W/4  | (2,432.4, 1,609.6)      | (2,432.4, 1,585.1)      | 23.4          | 27.5 / 27.2   |
++--------------+-------------------------+-------------------------+---------------+---------------+
+| south, W/4   | (810.8, 12.0)           | (810.8, 36.5)           | 23.4          | 25.9 / 27.4   |
++--------------+-------------------------+-------------------------+---------------+---------------+
+| south, 3W/4  | (2,432.4, 12.0)         | (2,432.4, 36.5)         | 23.4          | 22.9 / 22.9   |
++--------------+-------------------------+-------------------------+---------------+---------------+
+| east, H/2    | (3,231.2, 810.8)        | (3,207.2, 810.8)        | 23.4          | 4.5 / 3.6     |
++--------------+-------------------------+-------------------------+---------------+---------------+
+
+The equal split is an estimate. The solved split is the sum of the grid
+solver's branch currents out of each tap in the grid check of run 17
+(``make grid-check``). That check ran on the tree database, because
+OpenROAD's ``write_pg_spice`` stops on the routed one, with the workload's
+instance powers at 1.25 x 111.8 mW. We scaled its currents by 140.3 / 139.8.
+The sum is not part of the project's scripts. The BIST window draws more in the half-0 macros than the workload does,
+so its own split will differ somewhat. The east tap carries little, and the
+north-west tap carries the most.
+
+The specification allows 1.6% (19.2 mV) of static drop inside the block at the
+workload's power, measured from these taps. Sign-off's drop check passed on
+run 17 with 1.37%. The grid check read 1.72% at 1.25 times the workload, and
+electromigration on the Metal1 rails fails at 195% of the derated limit.
 
 Clocks
 ------
 
-+--------------+---------------------+----------------------+----------------------------------------+
-| Clock        | Functional          | Scan capture, shift  | Use                                    |
-+==============+=====================+======================+========================================+
-| ``clk``      | 7.5 ns (133 MHz)    | 40 ns (25 MHz)       | streams, engine, memories, memory BIST |
-+--------------+---------------------+----------------------+----------------------------------------+
-| ``ring_clk`` | 40 ns (25 MHz)      | 40 ns, with ``clk``  | register ring and staged registers     |
-+--------------+---------------------+----------------------+----------------------------------------+
-| ``jtag_tck`` | 100 ns (10 MHz)     | 100 ns, asynchronous | TAP                                    |
-+--------------+---------------------+----------------------+----------------------------------------+
++--------------+------------------+-----------------+-----------------------------------------+
+| Clock        | Functional       | Capture, shift  | Use                                     |
++==============+==================+=================+=========================================+
+| ``clk``      | 7.5 ns (133 MHz) | 40 ns (25 MHz)  | streams, engine, memories, memory BIST  |
++--------------+------------------+-----------------+-----------------------------------------+
+| ``ring_clk`` | 40 ns (25 MHz)   | 40 ns, as clk   | register ring, staged and committed set |
++--------------+------------------+-----------------+-----------------------------------------+
+| ``jtag_tck`` | 100 ns (10 MHz)  | 100 ns          | TAP                                     |
++--------------+------------------+-----------------+-----------------------------------------+
 
-The three clocks are asynchronous to each other in functional operation, and
-every crossing inside the block is synchronised. In scan capture and shift the
-tester drives ``clk`` and ``ring_clk`` with the same waveform.
+Each clock is a block pin that the chip drives. The three clocks are
+asynchronous to each other in functional operation, and every crossing inside
+the block is synchronised. In capture and shift the tester drives ``clk`` and
+``ring_clk`` with one 40 ns waveform, and ``jtag_tck`` stays asynchronous.
 
-The ``clk`` pin is at the middle of the west edge. The port budgets below count
-from the clock as it arrives at the block's registers, so the chip clock tree
-must balance the block's insertion delay, which is planned at no more than
-2.5 ns at the slow corner.
+The figures below are the clock tree paths in the Liberty models of run 17,
+from an ideal edge at the pin to the earliest and the latest register.
+
++--------------+-------------------+---------------------+--------------------+-------------+
+| Clock        | Slow 1.08 V 125 C | Typical 1.20 V 25 C | Fast 1.32 V -40 C  | Pin load    |
+|              | min to max, ns    | min to max, ns      | min to max, ns     | (slow), pF  |
++==============+===================+=====================+====================+=============+
+| ``clk``      | 1.969 to 2.513    | 1.260 to 1.616      | 0.857 to 1.107     | 0.198       |
++--------------+-------------------+---------------------+--------------------+-------------+
+| ``ring_clk`` | 0.699 to 0.854    | 0.483 to 0.578      | 0.345 to 0.407     | 0.249       |
++--------------+-------------------+---------------------+--------------------+-------------+
+| ``jtag_tck`` | 0.699 to 0.750    | 0.483 to 0.522      | 0.344 to 0.374     | 0.243       |
++--------------+-------------------+---------------------+--------------------+-------------+
+
+The port budgets below count from the mean clock arrival at the block's
+registers, so the chip clock tree must balance the block's insertion delay.
+With the specification's ``sg13g2_buf_4`` on the pin, sign-off read a mean
+``clk`` arrival of 2.573 ns at the slow corner in run 17. The skew inside the
+block was 408 ps against the plan's 300 ps.
 
 Resets
 ------
@@ -41,296 +153,335 @@ Resets
 All three resets are active low and asserted asynchronously. Each one resets its
 own domain alone.
 
-+-----------------+------------------+--------------------------------------------------------------+
-| Reset           | Release          | Notes                                                        |
-+=================+==================+==============================================================+
-| ``rst_n``       | two-flop         | ``clk`` must run for the release. ``s_axis_tready`` and      |
-|                 | synchroniser on  | ``m_axis_tvalid`` stay low during the reset, for at least    |
-|                 | ``clk``          | the first 4 ``clk`` edges after it, and until the core has   |
-|                 |                  | fetched its configuration from the ring domain.              |
-+-----------------+------------------+--------------------------------------------------------------+
-| ``ring_rst_n``  | two-flop         | ``ring_clk`` must run for the release. Byte 0 of the first   |
-|                 | synchroniser on  | frame may be sampled at the third rising ``ring_clk`` edge   |
-|                 | ``ring_clk``     | after ``ring_rst_n`` rises.                                  |
-+-----------------+------------------+--------------------------------------------------------------+
-| ``jtag_trst_n`` | direct to the    | ``jtag_tms`` must be high while ``jtag_trst_n`` rises.       |
-|                 | TAP flops        | ``jtag_tms`` may be low at the next rising ``jtag_tck``      |
-|                 |                  | edge.                                                        |
-+-----------------+------------------+--------------------------------------------------------------+
++-----------------+------------------------+--------------------------------------------------------------+
+| Reset           | Release                | Effect alone                                                 |
++=================+========================+==============================================================+
+| ``rst_n``       | two-flop synchroniser  | Loader, halves, engine, FIFO, BIST and status are cleared,   |
+|                 | on ``clk``             | and tiles in the halves are lost. An output packet in        |
+|                 |                        | progress is cut without ``tlast``. ``s_axis_tready`` and     |
+|                 |                        | ``m_axis_tvalid`` stay low until the core has fetched its    |
+|                 |                        | configuration from the ring domain, which needs ``ring_clk`` |
+|                 |                        | running and ``ring_rst_n`` released.                         |
++-----------------+------------------------+--------------------------------------------------------------+
+| ``ring_rst_n``  | two-flop synchroniser  | Staged set, committed copy and ring status return to their   |
+|                 | on ``ring_clk``        | defaults. ``ring_out_valid`` is low during the reset. The    |
+|                 |                        | core and its tiles are untouched. Byte 0 of the first frame  |
+|                 |                        | may come at the third rising ``ring_clk`` edge after the     |
+|                 |                        | release.                                                     |
++-----------------+------------------------+--------------------------------------------------------------+
+| ``jtag_trst_n`` | direct to the TAP      | The TAP goes to Test-Logic-Reset, IDCODE is selected and the |
+|                 | flops                  | BIST request falls. A running BIST finishes, and ``done``    |
+|                 |                        | falls with the request.                                      |
++-----------------+------------------------+--------------------------------------------------------------+
 
-The rule on ``jtag_tms`` keeps the TAP controller in Test-Logic-Reset whichever
-``jtag_tck`` edge the release meets. The block's timing relies on it, so the TAP
-reset is timed only against a 7.5 ns bound, with no recovery or removal check
-against ``jtag_tck``.
-
-After a core reset the core fetches the committed configuration from the ring
-domain by itself and starts no tile until it has arrived. This needs
-``ring_clk`` running and ``ring_rst_n`` released. A ring reset returns the staged
-and committed registers to their defaults but leaves the core's applied set
-alone, so software should write and commit its set again after a ring reset.
-
-In ``test_mode`` each reset synchroniser passes its reset pin straight through.
+``jtag_tms`` must be high while ``jtag_trst_n`` rises, which keeps the TAP in
+Test-Logic-Reset whichever ``jtag_tck`` edge the release meets. The block's
+timing relies on it, so the TAP reset is bounded at 7.5 ns and has no recovery
+or removal check against ``jtag_tck``. A ring reset leaves the core's applied
+set alone, so software should write and commit its set again after one. In
+``test_mode`` each reset synchroniser passes its reset pin straight through.
 
 Port timing
 -----------
 
-The specification's budgets are external delays, counted from the clock at the
-block's registers. A maximum of 3.3 ns on an input leaves the block the rest of
-the 7.5 ns cycle, less the clock uncertainty.
+The budgets are external delays, counted from the clock at the block's
+registers. They are the specification's for the stream, ring and TAP ports.
+The specification gives the scan ports none, and the constraints take the
+tester's 2.0 ns of the 40 ns scan period.
 
-+-------------------------------------------------------+----------+-----------------+-----------------+
-| Ports                                                 | Clock    | Input delay     | Output delay    |
-+=======================================================+==========+=================+=================+
-| ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` | clk      | 0.0 to 3.3 ns   |                 |
-+-------------------------------------------------------+----------+-----------------+-----------------+
-| ``s_axis_tready``                                     | clk      |                 | 0.0 to 3.3 ns   |
-+-------------------------------------------------------+----------+-----------------+-----------------+
-| ``m_axis_tready``                                     | clk      | 0.0 to 4.0 ns   |                 |
-+-------------------------------------------------------+----------+-----------------+-----------------+
-| ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,| clk      |                 | 0.0 to 4.0 ns   |
-| ``m_axis_tuser``                                      |          |                 |                 |
-+-------------------------------------------------------+----------+-----------------+-----------------+
-| ``ring_in_data``, ``ring_in_valid``, ``ring_in_first``| ring_clk | 0.0 to 18.0 ns  |                 |
-+-------------------------------------------------------+----------+-----------------+-----------------+
-| ``ring_out_data``, ``ring_out_valid``,                | ring_clk |                 | 0.0 to 18.0 ns  |
-| ``ring_out_first``                                    |          |                 |                 |
-+-------------------------------------------------------+----------+-----------------+-----------------+
-| ``jtag_tms``, ``jtag_tdi``                            | jtag_tck | 0.0 to 40.0 ns  |                 |
-+-------------------------------------------------------+----------+-----------------+-----------------+
-| ``jtag_tdo``, ``jtag_tdo_en``                         | jtag_tck |                 | 0.0 to 40.0 ns  |
-+-------------------------------------------------------+----------+-----------------+-----------------+
++-------------------------------------------------------+----------+-----------------+-----------------+------------------+
+| Ports                                                 | Clock    | Input delay     | Output delay    | Modes            |
++=======================================================+==========+=================+=================+==================+
+| ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` | clk      | 0.0 to 3.3 ns   |                 | all              |
++-------------------------------------------------------+----------+-----------------+-----------------+------------------+
+| ``s_axis_tready``                                     | clk      |                 | 0.0 to 3.3 ns   | all              |
++-------------------------------------------------------+----------+-----------------+-----------------+------------------+
+| ``m_axis_tready``                                     | clk      | 0.0 to 4.0 ns   |                 | all              |
++-------------------------------------------------------+----------+-----------------+-----------------+------------------+
+| ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,| clk      |                 | 0.0 to 4.0 ns   | all              |
+| ``m_axis_tuser``                                      |          |                 |                 |                  |
++-------------------------------------------------------+----------+-----------------+-----------------+------------------+
+| ``ring_in_data``, ``ring_in_valid``, ``ring_in_first``| ring_clk | 0.0 to 18.0 ns  |                 | all              |
++-------------------------------------------------------+----------+-----------------+-----------------+------------------+
+| ``ring_out_data``, ``ring_out_valid``,                | ring_clk |                 | 0.0 to 18.0 ns  | all              |
+| ``ring_out_first``                                    |          |                 |                 |                  |
++-------------------------------------------------------+----------+-----------------+-----------------+------------------+
+| ``jtag_tms``, ``jtag_tdi``                            | jtag_tck | 0.0 to 40.0 ns  |                 | all              |
++-------------------------------------------------------+----------+-----------------+-----------------+------------------+
+| ``jtag_tdo``, ``jtag_tdo_en``                         | jtag_tck |                 | 0.0 to 40.0 ns  | all              |
++-------------------------------------------------------+----------+-----------------+-----------------+------------------+
+| ``scan_in``                                           | clk      | 0.0 to 2.0 ns   |                 | all              |
++-------------------------------------------------------+----------+-----------------+-----------------+------------------+
+| ``scan_out``                                          | clk      |                 | 0.0 to 2.0 ns   | all              |
++-------------------------------------------------------+----------+-----------------+-----------------+------------------+
 
-The stream budgets hold in functional mode and the TAP budgets in every mode.
-``jtag_tdo`` and ``jtag_tdo_en`` change on the falling edge of ``jtag_tck`` and
-are sampled on the next rising edge.
+The specification budgets the stream and ring ports in func only. In capture
+and shift the same budgets are kept, at the 40 ns scan clock. ``jtag_tdo`` and
+``jtag_tdo_en`` change on the falling edge of ``jtag_tck`` and are sampled on
+the next rising edge.
 
 - Every input is driven by ``sg13g2_buf_4``, and every port carries 10 fF.
-- Every clock has 0.25 ns of setup and 0.05 ns of hold uncertainty.
-- Paths from ``rst_n``, ``ring_rst_n``, ``jtag_trst_n`` and ``test_mode``, and
-  the crossings between the clocks, are bounded at 7.5 ns.
-- The specification sets no budget for ``scan_in``, ``scan_out`` and
-  ``scan_en``. The block's constraints assume 2.0 ns of external delay on them.
+- Every clock has 0.25 ns of setup and 0.05 ns of hold uncertainty, and cells
+  and nets are derated by 5% early and late.
+- Paths from ``rst_n``, ``ring_rst_n`` and ``jtag_trst_n``, and the crossings
+  between the clocks, are bounded at 7.5 ns with no hold check.
+- Every ``m_axis`` output is a register, ``m_axis_tready`` goes only into
+  registers, and ``s_axis_tready`` comes from a register behind the input skid
+  buffer.
 
-Every ``m_axis`` output is a register, and ``m_axis_tready`` goes only into
-registers. ``s_axis_tready`` also comes from a register, behind the input skid
-buffer.
+Streams and programming
+-----------------------
 
-Streams
--------
+Each input packet is exactly 1,354 beats with ``s_axis_tlast`` on the last. The
+23-bit tile tag goes in bits 62:40 of the first chroma beat (beat 842), and the
+block does not interpret it. A packet with a misplaced or missing ``tlast`` is
+dropped whole and sets the packet error bit of ``STATUS``. Each tile returns
+one packet of exactly 1,040 beats, in arrival order, and the write DMA places
+it by the start flag (bit 15 of a beat with ``m_axis_tuser`` low) and the tag
+in bits 14:10, 31:26, 47:42 and 63:58.
 
-Each input packet is exactly 1,354 beats with ``s_axis_tlast`` on the last, and
-the source may leave gaps anywhere. The 23-bit tile tag goes in bits 62:40 of
-the first chroma beat (beat 842). The block does not interpret the tag, so the
-system chooses its encoding, for example the frame and the tile's column and
-row. A packet with a misplaced or missing ``tlast`` is dropped whole and sets
-the packet error bit of ``STATUS``.
+The block is node 0x21 on the ring. To change the configuration, software
+writes ``BLEND`` (0x02), ``TEXTURE`` (0x03) and ``CORING`` (0x04), writes 1 to
+``CTRL`` (0x01), and reads ``CTRL`` until bit 0 reads 0. The set then applies
+from the next tile start. Writes during a pending commit come back with the
+error bit and have no effect, so software must check the status byte of every
+write.
 
-Each processed tile returns one packet of exactly 1,040 beats, in the order the
-tiles arrived. A block row by = 0..3 gives 256 pixel beats (lines 8by..8by+7,
-32 beats a line) followed by four gain beats with ``m_axis_tuser`` high.
-
-The write DMA places a packet by its tag:
-
-- A new packet starts at a beat with ``m_axis_tuser`` low and bit 15 (the start
-  flag) high. Its tag is in bits 14:10, 31:26, 47:42 and 63:58 (tag bits 4:0,
-  10:5, 16:11 and 22:17). Gain beats are excluded by ``m_axis_tuser``, since
-  their bit 15 is gain data.
-- The tag gives the base of the tile's luma, chroma and gain map.
-- Pixel beat i of block row by holds line 8by + i / 32, pixels
-  x = 2(i mod 32) and 2(i mod 32) + 1.
-- Gain beat q of block row by holds cells cx = 8(q mod 2)..+7 of cell row
-  cy = 2by + q / 2.
-
-A dropped input packet gives no output packet, and a core reset cuts an output
-packet in progress without ``tlast``. In both cases only the tile's own place is
-damaged, and the next packet realigns the DMA by its start flag and tag.
-
-The gain map returned for a frame is the prior gain input of the next frame.
-Each tile packet carries its 24 x 10 cell window of that map, and its 80 x 38
-pixel window of the prior frame's luma at 8 bits.
-
-Programming
------------
-
-The block is node 0x21 on the ring. A frame is 8 bytes on consecutive
-``ring_clk`` cycles: command (0x01 write, 0x02 read), node, register, four data
-bytes with the most significant first, and a status byte. The node sets status
-bit 0 (done) on a frame addressed to it, and bit 1 (error) when the access was
-refused.
-
-To change the configuration:
-
-#. Write the staged registers that change: ``BLEND`` (0x02), ``TEXTURE``
-   (0x03) and ``CORING`` (0x04). For example, ``BLEND`` = 0x0010_0800 is the
-   frame 01 21 02 00 10 08 00 00.
-#. Write 1 to ``CTRL`` (0x01) to commit. The staged set is copied and sent to
-   the core.
-#. Read ``CTRL`` until bit 0 reads 0. The core has then taken the set, which
-   applies from the next tile start, so a tile never sees a mixed set.
-
-While ``CTRL`` bit 0 reads 1, writes to ``BLEND``, ``TEXTURE``, ``CORING`` and
-``CTRL`` come back with the error bit and have no effect. Software should check
-the status byte of every write and repeat a refused one once ``CTRL`` reads 0.
-Reading the staged registers back returns the staged values, not the core's
-applied set.
-
-Status
-------
-
-``STATUS`` (0x10) is a copy that the core refreshes continuously, so it lags
-the core by a few ``ring_clk`` cycles. It reads 0 after a ring reset until the
-next refresh arrives.
-
-+-------+------------------+-------------------------------------------------------------+
-| Bits  | Field            | Meaning                                                     |
-+=======+==================+=============================================================+
-| 0     | packet error     | an input packet was dropped, sticky until a core reset      |
-+-------+------------------+-------------------------------------------------------------+
-| 1     | set applied      | the core holds a configuration set                          |
-+-------+------------------+-------------------------------------------------------------+
-| 2     | tile in progress | a tile is in the engine                                     |
-+-------+------------------+-------------------------------------------------------------+
-| 3     | BIST running     | memory BIST in progress, no input is accepted               |
-+-------+------------------+-------------------------------------------------------------+
-| 31:16 | tile count       | output packets whose last beat has been sent, modulo 65,536 |
-+-------+------------------+-------------------------------------------------------------+
-
-``ID`` (0x00) reads 0xB50100 in bits 31:8 and ``SAD_COLUMNS`` in bits 7:0.
-
-Memory BIST
------------
-
-The 16 SRAM macros are tested by March C- at speed on ``clk``, started and read
-through the TAP. March C- runs once with a solid data background and once with
-an alternating one, whose neighbouring bits differ, so that a short between two
-data bits of a word is found. The instruction register is 4 bits and every
-register shifts least significant bit first.
-
-#. Reset the TAP (``jtag_trst_n`` low, or five ``jtag_tck`` cycles with
-   ``jtag_tms`` high), then go to Run-Test/Idle. IDCODE reads 0x1B5E0001.
-#. Shift 1000 (``BIST_CTRL``) into the instruction register and pass Update-IR.
-#. Shift a 1 into the 1-bit data register and pass Update-DR. The request rises
-   on the rising edge that leaves Update-DR.
-#. The core finishes the input packet in progress, takes no further packet, and
-   processes and sends the tiles it has already loaded. The BIST then runs
-   for about 4 x 2,560 ``clk`` cycles (76.8 us at 7.5 ns) with
-   ``s_axis_tready`` low.
-#. Shift 1001 (``BIST_STATUS``) into the instruction register. Repeat
-   Capture-DR and a 17-bit Shift-DR until bit 0 (done) reads 1. Bits 16:1 are
-   then the fail bits of the macros, 0 for a pass. They read 0 while done is 0.
-#. Select ``BIST_CTRL`` again and update it to 0. This clears done and allows
-   the next BIST.
-
-Traffic resumes two ``clk`` cycles after the BIST ends, whatever the request.
-The buffers are left empty, so data in them are lost, and the next tiles load
-afresh. The fail bits map to the macros as listed in the interface
-specification, section TAP.
-
-A request updated to 0 while the BIST waits for the core cancels it. Updated to
-0 while the BIST runs, it lets the BIST finish without setting done. A core
-reset stops a BIST and clears done, and the request must then fall and rise
-again. A TAP reset also clears the request.
-
-The BIST tests one half's eight macros at a time, which keeps its power to
-about 55 mW against about 116 mW for all 16 macros at once.
+Test
+----
 
 Scan
-----
+~~~~
 
 +---------------+-----------------------------------------------------------------+
 | Pin           | Use                                                             |
 +===============+=================================================================+
 | ``test_mode`` | high for the whole scan test, low in functional operation       |
 +---------------+-----------------------------------------------------------------+
-| ``scan_en``   | shift enable, low in functional operation                       |
+| ``scan_en``   | high to shift, low to capture and in functional operation       |
 +---------------+-----------------------------------------------------------------+
-| ``scan_in``   | 8 chain inputs                                                  |
+| ``scan_in``   | 8 chain inputs, chain i from ``scan_in[i]`` to ``scan_out[i]``  |
 +---------------+-----------------------------------------------------------------+
 | ``scan_out``  | 8 chain outputs                                                 |
 +---------------+-----------------------------------------------------------------+
 
-Every ``clk`` and ``ring_clk`` flop is in one of 8 chains of equal length (within
-one flop), shifted at 25 MHz, with ``clk`` and ``ring_clk`` driven alike. A
-lockup latch sits wherever a chain changes clock. The TAP's flops are not in the
-chains, and ``jtag_tck`` stays asynchronous during scan. The clock gates take
-``scan_en`` on their test enable. The RTL ties ``scan_out`` low, and the chains
-are inserted and stitched by the layout flow, so the chain order is known only
-from the layout.
+Every ``clk`` and ``ring_clk`` flop is in one of 8 chains of 868 flops (run
+17), shifted at 25 MHz with ``clk`` and ``ring_clk`` driven alike. A lockup
+latch sits wherever a chain changes clock. The TAP's flops are not in the
+chains. The tester holds the three resets inactive through capture, since
+``test_mode`` passes them straight to the registers. The chains are stitched by
+the layout flow, and their first and last flops are in the scan chain report
+among the views.
 
-Power
+TAP and memory BIST
+~~~~~~~~~~~~~~~~~~~
+
+The instruction register is 4 bits (capture value 0101), and every register
+shifts least significant bit first.
+
++--------+-----------------+----------------------------------------------+
+| Code   | Instruction     | Data register                                |
++========+=================+==============================================+
+| 0001   | ``IDCODE``      | 32 bits, 0x1B5E0001                          |
++--------+-----------------+----------------------------------------------+
+| 1000   | ``BIST_CTRL``   | 1 bit, BIST request                          |
++--------+-----------------+----------------------------------------------+
+| 1001   | ``BIST_STATUS`` | 17 bits read-only: 0 done, 16:1 fail bits    |
++--------+-----------------+----------------------------------------------+
+| others | ``BYPASS``      | 1 bit                                        |
++--------+-----------------+----------------------------------------------+
+
+A BIST runs March C- on all 16 macros, with a solid and with an alternating
+data background, one half's eight macros at a time.
+
+#. Reset the TAP and go to Run-Test/Idle.
+#. Update ``BIST_CTRL`` to 1. The core finishes the input packet in progress,
+   sends the tiles it holds, and then starts the BIST.
+#. From an idle core, ``s_axis_tready`` stays low for exactly 10,248 ``clk``
+   cycles (76.86 us at 7.5 ns).
+#. Select ``BIST_STATUS`` and repeat Capture-DR and a 17-bit Shift-DR until
+   bit 0 reads 1. Bits 16:1 are then the fail bits, 0 for a pass, mapped to the
+   macros as in the interface specification, section TAP.
+#. Update ``BIST_CTRL`` to 0, which clears ``done``.
+
+Traffic resumes two ``clk`` cycles after the BIST ends. The buffers are left
+empty, and the next tiles load afresh.
+
+Antenna state at the block edge
+-------------------------------
+
+Every input pin drives exactly one buffer input, and no pin net has a diode.
+Every output pin is driven by a buffer. None of the pin nets is among the 332
+nets that break the antenna rules inside the block in run 17. The chip must
+protect its own wires to the input pins against these gate areas.
+
++--------------------------------+-------+---------------------------------------------+
+| Cell at the pin                | Pins  | Area (um2)                                  |
++================================+=======+=============================================+
+| ``sg13g2_buf_1`` input         | 36    | gate 0.181                                  |
++--------------------------------+-------+---------------------------------------------+
+| ``sg13g2_buf_4`` input         | 26    | gate 0.315                                  |
++--------------------------------+-------+---------------------------------------------+
+| ``sg13g2_buf_8`` input         | 28    | gate 0.725                                  |
++--------------------------------+-------+---------------------------------------------+
+| ``sg13g2_buf_16`` input        | 4     | gate 1.451 (``clk``, ``ring_clk``,          |
+|                                |       | ``jtag_tck``, ``m_axis_tready``)            |
++--------------------------------+-------+---------------------------------------------+
+| ``sg13g2_dlygate4sd3_1`` input | 1     | gate 0.109 (``scan_in[0]``)                 |
++--------------------------------+-------+---------------------------------------------+
+| ``sg13g2_buf_1`` output        | 39    | diffusion 0.709                             |
++--------------------------------+-------+---------------------------------------------+
+| ``sg13g2_buf_4`` output        | 12    | diffusion 1.414                             |
++--------------------------------+-------+---------------------------------------------+
+| ``sg13g2_buf_8`` output        | 37    | diffusion 2.827                             |
++--------------------------------+-------+---------------------------------------------+
+
+These figures were read from run 17's database with the cells' LEF antenna
+data. The LEF abstract carries no antenna areas, because OpenROAD's
+``write_abstract_lef`` writes none.
+
+Views
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. The SRAM array supply is
-tied to ``VDD`` inside the block. The block uses Metal1 to TopMetal1, and
-TopMetal2 over the block belongs to the chip grid.
+``make views`` builds the views from the ECO stage's final database into
+build/views. No view is committed. Each SDC and Liberty view is written in an
+OpenROAD session of its own with one corner loaded.
 
-The chip grid feeds each rail at five taps, which are block pins on TopMetal1.
-With W and H the block's width and height, measured from the south-west corner:
++--------------------------------------+------------------------------------------------------------------+
+| View                                 | How it is made                                                   |
++======================================+==================================================================+
+| ``boonville_shp.gds``                | copy of the flow's streamed GDS, with density fill and the SRAM  |
+|                                      | layouts merged                                                   |
++--------------------------------------+------------------------------------------------------------------+
+| ``boonville_shp.lef``                | ``write_abstract_lef -bloat_occupied_layers``, with the keep-out |
+|                                      | written back on TopMetal2 (see Outline and keep-out)             |
++--------------------------------------+------------------------------------------------------------------+
+| ``boonville_shp.v``                  | ``write_verilog`` without fill, diode, tap and end cells, for    |
+|                                      | simulation and equivalence                                       |
++--------------------------------------+------------------------------------------------------------------+
+| ``boonville_shp_physical.v``         | ``write_verilog`` with every cell, the netlist to time with the  |
+|                                      | SPEF                                                             |
++--------------------------------------+------------------------------------------------------------------+
+| ``spef/boonville_shp_CORNER.spef``   | OpenRCX with the kit's extraction rules and the technology LEF's |
+|                                      | cut resistances, extracted once, with 1.12, 1 and 0.88 times the |
+|                                      | capacitance at slow, typical and fast, as sign-off extracts      |
++--------------------------------------+------------------------------------------------------------------+
+| ``sdc/boonville_shp_MODE.sdc``       | the mode's constraints (func, capture, shift) read on the final  |
+|                                      | database at the slow corner and written by ``write_sdc``, with   |
+|                                      | the port budgets resolved to reference registers                 |
++--------------------------------------+------------------------------------------------------------------+
+| ``lib/boonville_shp_CORNER.lib``     | ``write_timing_model`` with the corner's Liberty and SPEF and    |
+|                                      | the func SDC view less its ``set_driving_cell`` lines            |
++--------------------------------------+------------------------------------------------------------------+
+| ``boonville_shp_scan_chains.rpt``    | the flow's scan chain report                                     |
++--------------------------------------+------------------------------------------------------------------+
 
-+---------------------+----------------------------------------------------------+
-| Edge                | Taps (one ``VDD`` and one ``VSS`` pin at each)           |
-+=====================+==========================================================+
-| north               | (W/4, H) and (3W/4, H)                                   |
-+---------------------+----------------------------------------------------------+
-| south               | (W/4, 0) and (3W/4, 0)                                   |
-+---------------------+----------------------------------------------------------+
-| east                | (W, H/2)                                                 |
-+---------------------+----------------------------------------------------------+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``,
+with the SRAM views at 125 C, 25 C and -55 C. The SRAM Liberty is the flow's
+copy of the kit's, with ``A_DOUT``'s load limit read as 0.064 pF. On run 17 the
+slow SPEF differs from sign-off's only in its date line. The SDC views equal
+the constraints as sign-off read them, apart from the unit of ``set_load``.
 
-Each pin is a 20 x 20 um square on a TopMetal1 bar that runs along its edge,
-``VDD`` on the outer bar and ``VSS`` on the inner one, so the two pins of a tap
-lie side by side across the edge. The chip grid reaches them through TopVia2.
+The driving cell is left out of the models because the model generator keeps
+it: a ``sg13g2_buf_4`` on ``clk`` added 0.30 ns to both ends of the ``clk``
+tree path at the slow corner in a trial on run 17, and would have entered
+every arc of the clock a second time at the chip level.
 
-The plan expects about 76 mW on the peak workload at the typical corner (33 mW
-in the SRAMs, 43 mW in the logic), so about 63 mA a rail. The specification
-allows 1.6% (19.2 mV) of IR drop inside the block at the workload's power,
-measured from these taps.
+Limits of the timing models
+---------------------------
 
-Outline and pins
-----------------
+- The models are made in func only. ``test_mode`` and ``scan_en`` are held
+  low, so they have no arcs, and capture and shift must be timed flat with the
+  netlist, SPEF and SDC views.
+- Every arc is a scalar or a one-dimensional table over the output load. Input
+  slew does not enter the models, and the pin capacitance is the net's load
+  at the corner.
+- Reset recovery is written as a setup arc (``rst_n``, ``ring_rst_n`` to their
+  clocks, ``jtag_trst_n`` to both edges of ``jtag_tck``), and removal has no
+  arc, following the constraints' false paths.
+- Paths that start and end inside the block are not in the models, so the
+  block's own timing stands only on its flat sign-off.
+- ``VDD`` and ``VSS`` appear as signal inputs with no capacitance, and the
+  model's area counts fill and the macros, not the outline.
+- The SRAM timing is the kit's Liberty at three corners. The fast SRAM view is
+  at -55 C against the cells' -40 C, and there is no SRAM view for other
+  supplies.
+- Power figures are typical-corner only (111.8 mW workload, 112.2 mW BIST
+  window, run 17). The models carry no power, and no slow or fast power was
+  measured.
+- The models inherit run 17's timing, which fails setup by 1.668 ns at the
+  slow corner and hold by 0.138 ns (func) and 1.086 ns (capture and shift).
 
-The block is twice as wide as tall. The trial floorplan has a core of
-2,880 x 1,440 um in a die of 3,122.28 x 1,561.14 um. The margin around the core
-carries the supply bars. The core is fixed at RTL freeze from the measured cell
-area for 52% utilisation, so the outline can still change.
+Read-back test
+--------------
 
-The south-west corner of the core is a keep-out of 250 x 250 um, and the block's
-obstruction covers it out to the die's corner. It holds no cell, wire, via or
-pin of the block on any layer, and the chip may use it.
+``make views-check`` reads every view back and fails on a missing, empty or
+unreadable one:
 
-+------------+--------------------------------------------------------------------------+
-| Edge       | Pins                                                                     |
-+============+==========================================================================+
-| west       | ``clk`` at the middle of the edge, ``rst_n`` and ``s_axis_*`` above the  |
-|            | keep-out                                                                 |
-+------------+--------------------------------------------------------------------------+
-| east       | ``m_axis_*``                                                             |
-+------------+--------------------------------------------------------------------------+
-| north-west | ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``jtag_*``, ``test_mode``,  |
-|            | ``scan_en``, ``scan_in``, ``scan_out``                                   |
-+------------+--------------------------------------------------------------------------+
-| north-east | ``ring_out_*``                                                           |
-+------------+--------------------------------------------------------------------------+
+- both netlists have the same 183 ports, and only the physical one holds fill
+  and diode cells,
+- the scan chain report gives 8 chains within one flop of each other,
+- the LEF parses line by line, its signal pins equal the netlist's ports, each
+  pin touches its edge of the plan's pin table (ring out on the north-east
+  half, ring in, TAP and test on the north-west, ``clk`` at the middle of the
+  west edge), no pin lies in the keep-out, TopMetal2 carries one obstruction
+  of at least 250 x 250 um at the south-west corner, Metal1 to TopMetal1
+  cover it, and each rail has five TopMetal1 taps,
+- KLayout reads the GDS, finds the single top cell ``boonville_shp`` with the
+  LEF's outline, and finds the three SRAM layouts,
+- each Liberty model has balanced groups, the three clock pins marked as
+  clocks, arcs related to each, and the LEF's pins, and OpenSTA reads all
+  three,
+- OpenSTA links the simulation netlist, and times the physical netlist with
+  each SPEF and the func SDC view (and capture and shift at the slow corner).
+  Every driver that carries a load must be annotated, no SPEF name may be
+  unknown, and each clock must have a setup path.
 
-Not yet signed off
-------------------
+On run 17's views the test passed:
 
-The block is not signed off. In simulation the RTL matches the bit-exact
-reference model on the test cases. The layout has a clock tree, but global
-routing has not converged yet. The following are still open:
++-------------------------+----------------+---------------+--------------------+-------------------+
+| Corner, mode            | clk setup/hold | ring_clk      | jtag_tck           | Unannotated       |
+|                         | (ns)           | setup/hold    | setup/hold         | drivers           |
++=========================+================+===============+====================+===================+
+| slow, func              | -1.668 / -0.138| 5.293 / 0.392 | 3.905 / 0.234      | 448, none loaded  |
++-------------------------+----------------+---------------+--------------------+-------------------+
+| slow, capture and shift | 0.322 / -1.086 | 2.954 / 0.392 | 3.905 / 0.234      | 448, none loaded  |
++-------------------------+----------------+---------------+--------------------+-------------------+
+| typical, func           | 1.275 / -0.109 | 6.132 / 0.224 | 5.280 / 0.128      | 448, none loaded  |
++-------------------------+----------------+---------------+--------------------+-------------------+
+| fast, func              | 1.949 / -0.101 | 6.610 / 0.123 | 6.078 / 0.066      | 448, none loaded  |
++-------------------------+----------------+---------------+--------------------+-------------------+
 
-- routing, GDS and the final outline, which is fixed at RTL freeze,
-- timing of the routed block at the slow and fast corners, including the port
-  budgets above and hold,
-- the clock tree's insertion delay and skew, which are over the plan's 2.5 ns
-  and 300 ps on the first tree,
-- IR drop and electromigration at the workload's own power (the first tree
-  meets the drop limit with an assumed load, and fails electromigration on
-  Metal1 rails under clusters of clock buffers),
-- DRC, LVS and antenna checks,
-- scan and memory BIST on the final netlist (both pass on the placed netlist),
-  and test patterns,
-- power figures, which are the plan's estimates and not measured.
+The 448 unannotated drivers are the tree's dummy loads, whose outputs drive
+no net. Each model has 274 arcs. The views took 4 min 44 s to build and the
+test 2 min 16 s, with two threads a tool.
 
-Until these are closed, the figures in these notes are the specification's
-budgets and plans, not results of the layout.
+The test was seen to fail on a copy of the views with the slow Liberty model
+cut at 60,000 bytes, ``s_axis_tvalid`` moved 20 um in from the west edge, and
+the typical SPEF deleted. It ended with ``VIEWS CHECK FAIL (3)`` and exit
+status 1, and its failing lines were::
+
+    VIEWS lef pins: FAIL, s_axis_tvalid (20.0, 710.12, 20.72, 710.32) is not on the west edge
+    VIEWS liberty: FAIL, .../lib/boonville_shp_slow_1p08V_125C.lib: unbalanced braces (truncated?)
+    VIEWS sta func typ_1p20V_25C: FAIL, .../spef/boonville_shp_typ_1p20V_25C.spef is missing
+
+The test checks the views' form and consistency, not the block's timing: a
+negative slack is reported, not failed. It does not read the models into a
+chip-level timing run, and it does not compare the GDS with the LEF beyond the
+outline.
+
+Open items
+----------
+
+- Routing, LVS, DRC and antennas fail on run 17's unfinished detailed route,
+  and the ECO stage has not run on a routed database, so the timing above
+  still fails setup and hold.
+- The simulation netlist leaves out the 2,921 antenna diodes that the SPEF
+  names. Timed with it, 182 nets lose the parasitics beyond a diode, so the
+  physical netlist must be used with the SPEF.
+- Neither netlist carries supply connections, so the tie of the SRAM array
+  supply to ``VDD`` is seen only in the layout.
+- The LEF carries no antenna areas (see Antenna state at the block edge).
+- Electromigration on the Metal1 rails, clock skew and the workload's power
+  (111.8 mW against the plan's 76 mW) are open, as listed in the sign-off
+  pending list.
