@@ -9,6 +9,7 @@ SIGNOFF_OUT := $(CURDIR)/build/signoff
 all: gds
 
 include flow/flow.mk
+include flow/views.mk
 
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
@@ -61,11 +62,14 @@ CLOCK_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_ro
 CLOCK_ARGS ?=
 # GRID_DB is the latest database with placed cells. The load is the workload's
 # instance power table from sign-off's power check; without it, the
-# specification's expected 76 mW spread by OpenSTA's default activity.
+# workload's measured power spread by OpenSTA's default activity.
 GRID_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb))
 GRID_POWER ?= $(wildcard $(SIGNOFF_OUT)/boonville_shp/power/instances.tsv)
-WORKLOAD_MW ?= 76
-GRID_LOAD = $(if $(GRID_POWER),--power $(GRID_POWER),--workload-mw $(WORKLOAD_MW))
+WORKLOAD_MW ?= 111.8
+# The load is 1.25 times the larger of the workload and the BIST window; the
+# window's power is the netlist BIST's (bist-netlist --activity, run 17).
+BIST_MW ?= 112.2
+GRID_LOAD = $(if $(GRID_POWER),--power $(GRID_POWER),--workload-mw $(WORKLOAD_MW)) --bist $(BIST_MW)
 
 .PHONY: clock-check grid-check
 
