@@ -89,3 +89,52 @@ first written. DR-12 to DR-16 are fixed in the specification and the RTL.
 |       |                                                                 |          | then with the alternating background and its inverse, which      |                                                            |
 |       |                                                                 |          | doubles the BIST length.                                         |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
+
+Floorplan revision
+------------------
+
+The gapped inner rows (runs 18 and 19) changed the plan's floorplan, so the
+floorplan, memory, power and clock sections went to a reviewer who had no part
+in the change, with the statement of work, the SRAM abstracts and Liberty, and
+the technology LEF. The reviewer's figures rest on the abstracts and the
+typical-corner SRAM Liberty and are estimates.
+
++-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
+| Item  | Failing case                                                    | Severity | Fix                                                              | Covered by                                                 |
++=======+=================================================================+==========+==================================================================+============================================================+
+| DR-17 | As written, the north and south bars of both nets and the       | high     | None needed in the layout: VSS straps run into the inner (VSS)   | sign-off ``lvs`` and ``grid`` on the final GDS and         |
+|       | straps of both nets are all on TopMetal1, so the straps of one  |          | bars, and VDD straps stop short of them and pass under on Metal5 | database                                                   |
+|       | net must cross the other net's bar on the same layer, and both  |          | jumpers three straps wide to the outer (VDD) bars. Each net has  |                                                            |
+|       | nets' pins were given the same points.                          |          | its own five pins on its own bar. The plan now says so.          |                                                            |
++-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
+| DR-18 | The grid was sized for 76 mW. At the measured peak (BIST window | high     | The grid check is sized at 1.25 x max(111.8, 112.2) mW =         | ``make grid-check`` on the final database; run 17: VDD     |
+|       | 112.2 mW, 117 mA a rail at 1.25 times) a TopMetal1-only model   |          | 140.3 mW. Run 17 measured 20.7 mV (1.73%) on VDD and 20.6 mV     | 1.725%, VSS 1.717% at that load                            |
+|       | drops 17.7 to 20.7 mV against 19.2 mV.                          |          | (1.72%) on VSS with the rails and Metal5 included, under the     |                                                            |
+|       |                                                                 |          | 24 mV limit. The plan's power figures are corrected.             |                                                            |
++-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
+| DR-19 | Rows in the inner-row gaps and in the passage by the keep-out   | medium   | Run 19's grid has a VDD and a VSS strap in each of the four gaps | ``check_power_grid`` on the placed database (PSM-0040),    |
+|       | are cut off by macros on both sides, so their rails are fed     |          | and in the passage. A change of gap width or strap offset must   | sign-off ``grid``                                          |
+|       | only if a strap of each net lands on them; with 150 um per net  |          | keep that, which the power-grid check shows.                     |                                                            |
+|       | not every strap offset gives both.                              |          |                                                                  |                                                            |
++-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
+| DR-20 | Gap 1 of a field carries about 260 outer-row nets against about | medium   | None yet beyond the 30% cell density in the gaps; judged by      | global-route overflow and router violations in the gaps    |
+|       | 376 free Metal2 and Metal4 tracks after a strap pair's via      |          | routing (runs 18 and 19).                                        | (run records)                                              |
+|       | stacks, 69% before the gap's own cells.                         |          |                                                                  |                                                            |
++-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
+| DR-21 | Three strap pairs at 36 um do not fit the 64.36 um gain macro,  | medium   | pdngen lays the pairs from the macro's lower edge: VDD at 13.5,  | query of the macro grid on run 19's floorplan database     |
+|       | and the VDD! (0 to 38.8 um) and VDDARRAY! (45.5 to 64.4 um)     |          | 49.5 and 85.5 um, VSS at 8.5, 44.5 and 80.5 um. In R0 and MX     | (every macro reaches both bands); sign-off ``lvs``         |
+|       | bands each need a VDD strap.                                    |          | every macro type has a VDD strap on both bands; the gain macros  |                                                            |
+|       |                                                                 |          | get two pairs. The plan states the offsets.                      |                                                            |
++-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
+| DR-22 | At the plan's 2.5 ns insertion the east output registers leave  | medium   | The plan's insertion target stands; measured insertion is        | sign-off ``slack`` (port budgets) and ``make clock-check`` |
+|       | 0.06 ns of the output budget (3.25 ns).                         |          | 1.71 ns (run 17, extracted), which leaves 0.8 ns.                | on the final database                                      |
++-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
+| DR-23 | The plan's 610 nets a field cannot be derived from the pin      | low      | Corrected to 473 to 529 nets a field (the BIST byte mask and     | plan, section Floorplan                                    |
+|       | lists, which give 473 to 529.                                   |          | tied pins left out).                                             |                                                            |
++-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
+| DR-24 | The plan gave the trial outline and no grid dimensions, halo or | low      | The plan states the frozen outline, the halo, the grid and the   | ``make check-targets``                                     |
+|       | die coordinates of the keep-out.                                |          | keep-out obstruction from the die corner to 250 um into the core.|                                                            |
++-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
+| DR-25 | The outline was derived from run 14's area; the gaps lengthen   | low      | Kept: the die is fixed by the locked goal. Placed utilisation of | ``make check-targets`` (utilisation line)                  |
+|       | about 1,000 nets and may add 0.022 mm2 of repeaters (52.3%).    |          | the gapped floorplan is reported each run (run 18: 50.8%).       |                                                            |
++-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+

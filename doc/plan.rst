@@ -674,24 +674,34 @@ The SRAMs stand in two fields of two rows, along the north and the south edges,
 and the logic runs in a central spine from west to east. Every macro's pins are
 on one long edge on Metal2, so every row faces a logic channel with that edge.
 
-- North inner row: ``u_mem_win_h0_b0..2`` (2,353 um), pins south into the spine.
+- North inner row: ``u_mem_win_h0_b0..2``, 100 um apart (2,553 um in all),
+  pins south into the spine.
 - North outer row, at the north edge: ``u_mem_luma_h0_r0``, ``u_mem_luma_h0_r1``
-  and ``u_mem_gain_h0`` (2,353 um), pins south into an 80 um channel of their own.
-- South inner and outer rows mirror these for half 1 (``MX``), east of the
-  keep-out.
+  and ``u_mem_gain_h0``, abutted (2,353 um), pins south into an 80 um channel
+  of their own.
+- South inner and outer rows mirror these for half 1 (``MX``). The outer row
+  starts east of the keep-out, and the inner row leaves a passage of 60 um
+  between the keep-out and its first macro.
 - The four chroma macros stand in the east part of the spine as two
   back-to-back pairs, pins facing out, between the sharpener and the packer.
 
-A north row of 2,353 um in a core of 2,880 um leaves about 260 um at both ends
-for the loader's corridors and the north pins. The south rows start east of the
-keep-out and leave their free end at the east. Each field is
-118.78 + 80 + 118.78 = 318 um deep, which leaves a spine of about 800 um.
+Each field is 118.78 + 80 + 118.78 = 318 um deep, which leaves a spine of about
+860 um in the derived core. Every macro has a hard halo of 5 um. The frozen
+outline is a core of 2,992.8 x 1,500.66 um (whole sites and rows) at
+(124.8, 60.48) in a die of 3,243.24 x 1,621.62 um.
 
-The window banks face the matcher because they carry 192 bits every cycle. Only
-TopMetal1 crosses a macro row from north to south (the macros block Metal1 to
-Metal4, and Metal5 runs east to west), so signals route up to TopMetal1, and
-bands of TopMetal1 over each inner row are kept clear of supply straps for the
-clock trunk and the buses to and from the outer rows. The window row is
+The window banks face the matcher because they carry 192 bits every cycle. The
+outer rows' buses (473 to 529 nets a field: write data, address, enables and
+BIST inputs in, the captured read data out) reach the spine through the two gaps of their
+field's inner row. Over a macro only Metal5 (east to west) and TopMetal1 (north
+to south) are free, since the SRAM abstract obstructs Metal1 to Metal3 and
+leaves Metal4 only between its own supply pins, so a row without gaps makes
+every such net climb to TopMetal1 at both edges of the row. A gap of 100 um
+gives 208 tracks on Metal2 and 208 on Metal4 at the 0.48 um pitch, about 830
+in the two gaps of a field, and cells are held to 30% density there. TopMetal1
+over the inner rows stays available for the clock and for nets near the row
+ends. Its tracks are laid at 3.28 um (width plus spacing), since the LEF's
+2.28 um pitch puts neighbouring wires 0.64 um apart. The window row is
 registered twice before it reaches the columns: once at the macro and once in
 the spine, in copies near the column groups. The matcher sits in the middle of
 the spine between both window rows, the gain unit east of it, then the
@@ -720,38 +730,47 @@ feeds each rail at five taps, block pins on TopMetal1 at (W/4, H) and (3W/4, H)
 on the north edge, (W/4, 0) and (3W/4, 0) on the south edge, and (W, H/2) on the
 east edge.
 
-The grid has Metal1 rails, Metal5 straps across the rows and across every macro
-(crossing the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``), and
-TopMetal1 straps over the core. TopMetal1 runs north to south, so only Metal5
-(0.103 ohm a square, five times TopMetal1's 0.021) and the rails carry current
-east to west. Fed from points, Metal5 alone would drop about 20 mV. So the two
-north taps are joined by a TopMetal1 bar about 20 um wide along the north edge,
-the two south taps likewise along the south edge (cut at the keep-out), and the
-east tap feeds a TopMetal1 strap up the east edge.
+The grid has Metal1 rails, TopMetal1 straps 4 um wide over the whole core
+(150 um a net, VSS half a pitch from VDD), and a Metal5 grid inside each macro
+that crosses the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` and meets the
+TopMetal1 straps above. The macro grid is three pairs of 3 um straps at 36 um
+(two on the gain macros), VDD at 13.5, 49.5 and 85.5 um from the macro's lower
+edge and VSS 5 um below each, so that in either orientation a VDD strap lies on
+the periphery's ``VDD!`` (39 um beside the pin edge) and one on the array's
+``VDDARRAY!``. The rails join the TopMetal1 straps directly, without Metal5
+straps in the core, whose via stacks blocked routing. TopMetal1 runs north to
+south, so only the rails, the macro grids and the edge bars carry current east
+to west. The two north taps are joined by TopMetal1 bars 20 um wide along the
+north edge, VSS inside and VDD outside, the two south taps likewise along the
+south edge (cut at the keep-out), and the east tap feeds TopMetal1 straps up the
+east edge. VSS straps run into the inner bar. VDD straps stop short of it and
+pass under it on Metal5 jumpers three straps wide to the outer bar, so no two
+nets cross on one layer. Each net has its own five pins on its own bar.
 
-We expect about 76 mW on the peak workload at the typical corner (33 mW in the
-SRAMs, 43 mW in the logic), so about 63 mA a rail. The drop limit, under 2% at
-1.25 times that power, is 1.6% (19.2 mV) at the workload's own power. For
-electromigration, the technology LEF's DC limit times 0.6 (derating) times 0.8
-(margin) must hold at 1.25 times the peak current, so 0.384 times the LEF limit
-at the workload's current.
+The workload draws 111.8 mW at the typical corner with extracted parasitics
+(run 17, sign-off's power), and the BIST window of half 0 draws 112.2 mW (run
+17, netlist BIST). The grid is sized at 1.25 times the larger, 140.3 mW or
+117 mA a rail. The drop limit is 2% (24 mV) at that load. For electromigration,
+the technology LEF's DC limit times 0.6 (derating) times 0.8 (margin) must hold
+at that load.
 
-+------------------+--------------+-----------------------------------+
-| Layer            | LEF DC limit | Allowed at the workload's current |
-+==================+==============+===================================+
-| Metal1           | 1 mA/um      | 0.384 mA/um                       |
-+------------------+--------------+-----------------------------------+
-| Metal2 to Metal5 | 2 mA/um      | 0.768 mA/um                       |
-+------------------+--------------+-----------------------------------+
-| TopMetal1        | 15 mA/um     | 5.76 mA/um                        |
-+------------------+--------------+-----------------------------------+
-| Via1 to Via4     | 0.4 mA a cut | 0.154 mA a cut                    |
-+------------------+--------------+-----------------------------------+
-| TopVia1          | 1.4 mA a cut | 0.538 mA a cut                    |
-+------------------+--------------+-----------------------------------+
++------------------+--------------+---------------------------+
+| Layer            | LEF DC limit | Allowed at 1.25 x peak    |
++==================+==============+===========================+
+| Metal1           | 1 mA/um      | 0.48 mA/um                |
++------------------+--------------+---------------------------+
+| Metal2 to Metal5 | 2 mA/um      | 0.96 mA/um                |
++------------------+--------------+---------------------------+
+| TopMetal1        | 15 mA/um     | 7.2 mA/um                 |
++------------------+--------------+---------------------------+
+| Via1 to Via4     | 0.4 mA a cut | 0.192 mA a cut            |
++------------------+--------------+---------------------------+
+| TopVia1          | 1.4 mA a cut | 0.672 mA a cut            |
++------------------+--------------+---------------------------+
 
-Memory BIST on all 16 macros at once would draw about 116 mW, which is why it
-tests one half at a time (about 55 mW).
+Memory BIST tests one half at a time. The window's 112.2 mW is mostly clock
+network and register clock pins (about 67 mW), which run in every mode, and
+the 16 macros draw 43.3 mW of it (run 17).
 
 Clock tree
 ----------
@@ -759,8 +778,8 @@ Clock tree
 The ``clk`` pin is at the middle of the west edge. The root buffer is placed
 near the centre of the spine, and the clock is routed with a double-width rule
 from the buffer behind the ``clk`` pin, through the root, to the last level
-before the leaf buffers. The outer rows' capture registers are reached over the
-inner rows on the reserved TopMetal1 bands. Leaf clusters have at most 8 sinks
+before the leaf buffers. The outer rows' capture registers are reached through
+the inner rows' gaps or over the inner rows on TopMetal1. Leaf clusters have at most 8 sinks
 (the Liberty fanout limit). Each macro's clock pin and its capture register sit
 on one leaf net where possible. We plan at most 300 ps of skew and at most 2.5 ns
 of insertion delay at the slow corner.
