@@ -22,10 +22,6 @@ CHANNEL_DENSITY = 50.0    # percent, in the outer rows' channel
 # on Metal2 and Metal4 together.
 INNER_GAP = 100.0
 INNER_GAP_DENSITY = 30.0  # percent, in the gaps
-# Room between the keep-out and the south inner row. With the row centred,
-# only the 5 um halo was left there and global routing put wires through the
-# keep-out (run 18).
-KEEPOUT_PASSAGE = 60.0
 
 # SUPPLY (um)
 BAR_WIDTH = 20.0          # TopMetal1 bars along the north and south edges
@@ -35,11 +31,7 @@ LANDING_GAP = 14.0        # core edge to the inner bar, room for the jumpers
 MARGIN_NS = EDGE_GAP + 2 * BAR_WIDTH + BAR_GAP + LANDING_GAP
 STRAP_WIDTH = 4.0         # TopMetal1 straps over the core
 STRAP_PITCH = 150.0       # per net
-# Every strap pair crosses the inner rows. Run 17 cut every second pair there
-# to leave TopMetal1 to the outer rows' buses; with the gaps in the inner rows
-# the buses no longer need it (run 18: TopMetal1 6.9% used at global route),
-# and the cut straps raised the Metal1 rails' current beside the cuts.
-STRAP_KEEP = 1
+STRAP_KEEP = 2            # over an inner row only every second strap pair stays
 PIN_LENGTH = 20.0         # supply pin squares on the bars
 
 # Macro rows by name. Each half has an inner row that faces the spine and an
@@ -181,7 +173,7 @@ def place_rows(macros, core, grid):
             row_width = sum(macro.width for macro in row) + gap * (len(row) - 1)
             start = lx + (width - row_width) / 2.0
             if field == "south":
-                start = max(start, lx + KEEPOUT + HALO + (KEEPOUT_PASSAGE if gap else 0.0))
+                start = max(start, lx + KEEPOUT + HALO)
             x = lx + grid.snap(start - lx, grid.site_width, up=True)
             for macro in row:
                 macro.x = x
@@ -267,19 +259,6 @@ def capture_bands(macros):
         else:
             bands.append((wrapper, x1, y2 + HALO, x2, y2 + HALO + CAPTURE_DEPTH))
     return bands
-
-
-def chroma_gap(chroma):
-    # The band between the two pairs holds both facing pin edges and the
-    # traffic from the spine to the packer strip (overflow there in runs 17
-    # and 18), so cells are thinned out beyond the pin strips.
-    upper_pair = [macro for macro in chroma if re.search(r"_h0_", macro.name)]
-    lower_pair = [macro for macro in chroma if re.search(r"_h1_", macro.name)]
-    x1 = min(macro.x for macro in chroma)
-    x2 = max(macro.x + macro.width for macro in chroma)
-    y1 = max(macro.y + macro.height for macro in lower_pair) + HALO + PIN_STRIP
-    y2 = min(macro.y for macro in upper_pair) - HALO - PIN_STRIP
-    return [(x1, y1, x2, y2, CHANNEL_DENSITY)]
 
 
 def inner_gaps(inner):
@@ -401,7 +380,7 @@ def main():
     placed = rows + chroma
 
     partial = blockages(placed, core) + channels([(outer[0], inner[0]), (outer[1], inner[1])])
-    partial += inner_gaps(inner[0]) + inner_gaps(inner[1]) + chroma_gap(chroma)
+    partial += inner_gaps(inner[0]) + inner_gaps(inner[1])
     inner_rows = []
     for half in (0, 1):
         inner_rows.append((min(m.x for m in inner[half]), min(m.y for m in inner[half]),
