@@ -93,7 +93,7 @@ first written. DR-12 to DR-16 are fixed in the specification and the RTL.
 Floorplan revision
 ------------------
 
-The gapped inner rows (runs 18 and 19) changed the plan's floorplan, so the
+The gapped inner rows (run 18) changed the plan's floorplan, so the
 floorplan, memory, power and clock sections went to a reviewer who had no part
 in the change, with the statement of work, the SRAM abstracts and Liberty, and
 the technology LEF. The reviewer's figures rest on the abstracts and the
@@ -112,16 +112,16 @@ typical-corner SRAM Liberty and are estimates.
 |       | drops 17.7 to 20.7 mV against 19.2 mV.                          |          | (1.72%) on VSS with the rails and Metal5 included, under the     |                                                            |
 |       |                                                                 |          | 24 mV limit. The plan's power figures are corrected.             |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-19 | Rows in the inner-row gaps and in the passage by the keep-out   | medium   | Run 19's grid has a VDD and a VSS strap in each of the four gaps | ``check_power_grid`` on the placed database (PSM-0040),    |
-|       | are cut off by macros on both sides, so their rails are fed     |          | and in the passage. A change of gap width or strap offset must   | sign-off ``grid``                                          |
-|       | only if a strap of each net lands on them; with 150 um per net  |          | keep that, which the power-grid check shows.                     |                                                            |
-|       | not every strap offset gives both.                              |          |                                                                  |                                                            |
+| DR-19 | Rows in the inner-row gaps are cut off by macros on both sides, | medium   | Run 18's grid has a VDD and a VSS strap on the rails of each of  | ``check_power_grid`` on the placed database (PSM-0040),    |
+|       | so their rails are fed only if a strap of each net lands on     |          | the four gaps, and the placer put no cell there. A change of gap | sign-off ``grid``                                          |
+|       | them; with 150 um per net not every strap offset gives both.    |          | width or strap offset must keep that, which the power-grid check |                                                            |
+|       |                                                                 |          | shows.                                                           |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-20 | Gap 1 of a field carries about 260 outer-row nets against about | medium   | None yet beyond the 30% cell density in the gaps; judged by      | global-route overflow and router violations in the gaps    |
-|       | 376 free Metal2 and Metal4 tracks after a strap pair's via      |          | routing (runs 18 and 19).                                        | (run records)                                              |
-|       | stacks, 69% before the gap's own cells.                         |          |                                                                  |                                                            |
+| DR-20 | Gap 1 of a field carries about 260 outer-row nets against about | medium   | None beyond the 30% cell density in the gaps. Run 18's global    | global-route overflow and router violations (run record    |
+|       | 376 free Metal2 and Metal4 tracks after a strap pair's via      |          | route left no overflow in the gaps and its detailed route ended  | of runs 18 and 19)                                         |
+|       | stacks, 69% before the gap's own cells.                         |          | with no violation.                                               |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-21 | Three strap pairs at 36 um do not fit the 64.36 um gain macro,  | medium   | pdngen lays the pairs from the macro's lower edge: VDD at 13.5,  | query of the macro grid on run 19's floorplan database     |
+| DR-21 | Three strap pairs at 36 um do not fit the 64.36 um gain macro,  | medium   | pdngen lays the pairs from the macro's lower edge: VDD at 13.5,  | query of the macro grid on run 18's placed database        |
 |       | and the VDD! (0 to 38.8 um) and VDDARRAY! (45.5 to 64.4 um)     |          | 49.5 and 85.5 um, VSS at 8.5, 44.5 and 80.5 um. In R0 and MX     | (every macro reaches both bands); sign-off ``lvs``         |
 |       | bands each need a VDD strap.                                    |          | every macro type has a VDD strap on both bands; the gain macros  |                                                            |
 |       |                                                                 |          | get two pairs. The plan states the offsets.                      |                                                            |

@@ -679,9 +679,9 @@ on one long edge on Metal2, so every row faces a logic channel with that edge.
 - North outer row, at the north edge: ``u_mem_luma_h0_r0``, ``u_mem_luma_h0_r1``
   and ``u_mem_gain_h0``, abutted (2,353 um), pins south into an 80 um channel
   of their own.
-- South inner and outer rows mirror these for half 1 (``MX``). The outer row
-  starts east of the keep-out, and the inner row leaves a passage of 60 um
-  between the keep-out and its first macro.
+- South inner and outer rows mirror these for half 1 (``MX``), east of the
+  keep-out. The inner row starts at the keep-out's edge plus the halo, the
+  outer row is centred like the north one.
 - The four chroma macros stand in the east part of the spine as two
   back-to-back pairs, pins facing out, between the sharpener and the packer.
 
