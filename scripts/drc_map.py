@@ -1,13 +1,3 @@
-"""Map of the detailed router's violations: counts by layer, type and band of
-the core, and a picture with the macro outlines.
-
-Reads the router's report (5_route_drc.rpt) and the floorplan plan that
-flow/floorplan.py wrote. Fails on an empty or unparsed report.
-
-    python3 scripts/drc_map.py --report RPT --plan PLAN --out PREFIX
-writes PREFIX.txt (the tables) and PREFIX.png (the picture, needs klayout's
-Python module for drawing is not used: the picture is drawn with numpy only).
-"""
 import argparse
 import collections
 import re
@@ -19,7 +9,7 @@ import numpy
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Map of the detailed router's violations (5_route_drc.rpt) by layer, type and place")
     parser.add_argument("--report", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--out", required=True)
