@@ -58,28 +58,38 @@ route: cts
 	$(ORFS) route
 
 # ECO
-# flow/eco.tcl repairs the routed database (slew, capacitance, setup, hold) in
-# a variant of its own, and the flow's finishing steps (density fill, final
-# report and extraction, GDS) run on that variant. The step is redone when
-# the script or the routed database changes in content.
+# The ECO repairs the routed database (slew, capacitance, setup, hold) in a
+# variant of its own, in OpenROAD sessions chained through files in that
+# variant's objects folder, and the flow's finishing steps (density fill,
+# final report and extraction, GDS) run on that variant. It is redone when
+# its scripts, the mode constraints or the routed database change in content.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
+ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
+ECO_ORFS = ECO_SOURCE=$(FLOW_RESULTS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
-ECO_SOURCES = flow/eco.tcl flow/supply_connect.tcl $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+ECO_SOURCES = $(sort $(wildcard flow/eco*.tcl)) flow/macro_layers.tcl flow/supply_connect.tcl \
+	$(wildcard constraints/*.sdc) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 eco: route
 	mkdir -p $(ECO_RESULTS)
 	sum=`cat $(ECO_SOURCES) | sha1sum | cut -c1-40`; \
 	if [ "$$sum" != "`cat $(ECO_RESULTS)/eco.sources 2>/dev/null`" ]; then \
-		rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco.sources; \
-		ECO_SOURCE=$(FLOW_RESULTS) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
-		test -f $(ECO_RESULTS)/5_route.odb || { echo "ECO step failed, see 5_4_eco.log"; exit 1; }; \
-		$(ECO_ORFS) $(FINISH_STEPS); \
+		rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco.sources $(ECO_OBJECTS)/eco_*; \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_base || exit 1; \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_4_eco_func || exit 1; \
+		for mode in capture shift; do \
+			ECO_MODE=$$mode $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_test.tcl \
+				RUN_LOG_NAME_STEM=5_4_eco_$$mode || exit 1; \
+		done; \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route || exit 1; \
+		test -f $(ECO_RESULTS)/5_route.odb || { echo "ECO wrote no 5_route.odb, see 5_4_eco_route.log"; exit 1; }; \
+		$(ECO_ORFS) $(FINISH_STEPS) || exit 1; \
 		echo $$sum > $(ECO_RESULTS)/eco.sources; fi
-	grep '^ECO' $(FLOW_WORK)/logs/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)/5_4_eco.log
+	cd $(ECO_LOGS) && grep '^ECO' 5_4_eco_base.log 5_4_eco_func.log 5_4_eco_capture.log 5_4_eco_shift.log 5_4_eco_route.log
 
 gds: eco
 

@@ -1,0 +1,176 @@
+set eco_input $::env(OBJECTS_DIR)/eco_shift.odb
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
+read_base
+
+# CLOCK NETS OVER THE FANOUT LIMIT
+# repair_design leaves clock nets alone, and the tree builder left the root of
+# jtag_tck with 16 loads against the Liberty limit of 8. The loads of such a
+# net are split by location into groups of at most 8, each behind a new
+# sg13g2_buf_8, so that every sink gains the same one stage. The buffers are
+# made in the database: insert_buffer stopped with a floating-point exception
+# in the legaliser here (Opendp::pointOffMacro).
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} { continue }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= 8} { continue }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  if {$groups > 8} {
+    utl::error FLW 970 "Clock net [$net getName] has [llength $loads] loads, too many to split in one stage"
+  }
+  set ordered [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $loads]
+  set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set name "eco_clock_split_${split_nets}_$group"
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    set group_net [odb::dbNet_create $block "${name}_net"]
+    $group_net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $group_net
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  incr split_nets
+  puts "ECO clock net [$net getName]: [llength $loads] loads split into $groups groups"
+}
+global_connect
+
+# ROUTING LAYERS
+# Same layers and capacities as route_layers.tcl and macro_layers.tcl
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.1
+set_global_routing_layer_adjustment TopMetal1 0.1
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+source $::env(FLOW_SCRIPTS)/macro_layers.tcl
+
+# INCREMENTAL GLOBAL ROUTE
+# Each net changed since the base database has one pin connected again inside
+# the incremental route, so that the router takes it for rerouting.
+global_route -start_incremental
+foreach net [changed_nets] {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# LEGALISATION
+# Cells of the base database with their master unchanged are locked, so that
+# only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_master $name]} { continue }
+  if {[dict get $base_master $name] ne [[$inst getMaster] getName]} { continue }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES TO ROUTE AGAIN
+# Nets of new, resized or moved cells and nets whose pins changed
+set changed_insts 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $base_master $name]
+      && [dict get $base_master $name] eq [[$inst getMaster] getName]
+      && [dict get $base_location $name] eq [$inst getLocation]} {
+    continue
+  }
+  incr changed_insts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [changed_nets] {
+  dict set touched [$net getName] $net
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO edits: $changed_insts new, resized or moved instances, [dict size $touched] nets touched,\
+ $destroyed wires taken out"
+
+# ROUTING
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if { [env_var_exists_and_non_empty OR_SEED] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+# ANTENNA REPAIR
+# The diodes' nets are routed again globally, on a grid that is still
+# overflowing as in the base variant, and without -allow_congestion the
+# detailed router refused those guides (DRT-0352).
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+  repair_antennas -allow_congestion
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+source $::env(FLOW_SCRIPTS)/supply_connect.tcl
+
+if { ![design_is_routed] } {
+  error "ECO left unrouted nets"
+}
+
+# The extractor rewrites the wires in its own order (see eco.tcl), so the
+# database is written before the extraction. The flow's own constraints
+# (functional mode, test pins free) are those that the base variant wrote.
+write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(ECO_SOURCE)/5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# TIMING AFTER
+# Only the functional mode is timed here. The test modes are timed after
+# routing by sign-off alone.
+extract_corners route
+read_corners route
+read_mode func
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_design_area
+eco_report "after, func"
