@@ -73,3 +73,58 @@ Commit 3f66fe1 changes the floorplan and the routing set-up:
   macro outline. A 3 um strap may carry 2.9 mA at the derated limit, and an
   SRAM draws under 4 mA in the BIST window (43.3 mW for all 16 in run 17).
 - Repair after global routing runs when the first route leaves no overflow.
+
+Run 18
+------
+
+Run 18 is ``make route NUM_CORES=10`` with the flow of commit 3f66fe1, from
+run 17's synthesis. Placement and the tree are those of the flow; only the
+floorplan and the routing set-up changed.
+
++-----------------------------------+-----------------+-----------------+
+|                                   | Run 17          | Run 18          |
++===================================+=================+=================+
+| Placed utilisation                | 50.8%           | 50.8%           |
++-----------------------------------+-----------------+-----------------+
+| Placed WNS, slow (ns)             | -0.190          | -0.147          |
++-----------------------------------+-----------------+-----------------+
+| Global-route overflow (edges)     | 21              | 68              |
++-----------------------------------+-----------------+-----------------+
+| TopMetal1 use at global route     |                 | 6.9%            |
++-----------------------------------+-----------------+-----------------+
+| Router violations after           | 34,340 / 17,501 | 30,210 / 11,974 |
+| iterations 0, 1, 2, 3, 4          | / 20,200 /      | / 10,516 / 323  |
+|                                   | 10,528 / 9,915  | / 72            |
++-----------------------------------+-----------------+-----------------+
+| Detailed route                    | stopped after   | 0 violations in |
+|                                   | iteration 4     | 38 min, 10      |
+|                                   |                 | threads         |
++-----------------------------------+-----------------+-----------------+
+
+The global route's overflow lay in two places: 20 gcells at the keep-out's
+north-east corner (x 360 to 396 um, y 280 to 310 um), where the south inner row
+started 5 um from the keep-out and global routing put a few wires over the
+keep-out (capacity 0), and about 40 gcells between the two chroma pairs. The
+detailed router routed round both; ``make check-targets`` on the routed
+database finds no wire in the keep-out.
+
+Run 19: a passage by the keep-out
+---------------------------------
+
+Run 19 (commit 66dc7c6) moved the south inner row 60 um east to open a passage
+by the keep-out, held cells to 50% between the chroma pairs, let every supply
+strap pair cross the inner rows and dropped the SRAM output-side diodes. It
+placed at -0.899 ns (``u_output_packer.read_pointer[4]``) and its global route
+left 4,783 overflowing edges (13,898 in all), almost all over x 2.2 to 2.8 mm,
+y 0.2 to 0.6 mm, between the south inner row's east end and the lower chroma
+pair. We stopped it before the detailed route and went back to run 18's
+floorplan (commit 2c85959).
+
+DR-10, attempt 2
+----------------
+
+On run 18's tree database, with the gapped floorplan and five congestion
+iterations, a rule of twice the minimum width (default spacing) on the 371
+trunk nets of ``clk`` went the way of run 13: while any overflow was left the
+global router took the rule off one net at a time (GRT-0273), seven nets in
+six minutes, and we stopped it.

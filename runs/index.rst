@@ -71,3 +71,15 @@ fill.
 |     |          | 9,915 violations,     |        |         |         |          |     |           |                                  |
 |     |          | GDS, whole sign-off   |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 18  | 3f66fe1  | gapped inner rows,    | -0.147 |         | -0.406  | 68       | 0   |           | Router violations and the gapped |
+|     |          | TopMetal1 tracks,     |        |         |         |          |     |           | inner rows                       |
+|     |          | macro grid: placed,   |        |         |         |          |     |           |                                  |
+|     |          | tree, routed with 0   |        |         |         |          |     |           |                                  |
+|     |          | violations            |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 19  | 66dc7c6  | passage by the keep-  | -0.899 | -18.2   | -0.397  | 4,783    |     | 0.949 mm2 | Router violations and the gapped |
+|     |          | out, chroma-gap       |        |         |         |          |     | placed    | inner rows                       |
+|     |          | density, all straps:  |        |         |         |          |     |           |                                  |
+|     |          | placed, tree, global  |        |         |         |          |     |           |                                  |
+|     |          | route; stopped        |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
