@@ -154,7 +154,40 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 source $::env(FLOW_SCRIPTS)/supply_connect.tcl
 
-if { ![design_is_routed] } {
+# NETS LEFT WITHOUT WIRES
+# Run 18's first ECO ended with unrouted nets after a clean detailed route, so
+# any signal net that still has no wire is routed again, globally and in
+# detail, before the check.
+proc unrouted_nets { block } {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[$net getWire] eq "NULL"} { lappend found $net }
+  }
+  return $found
+}
+set unrouted [unrouted_nets $block]
+if {[llength $unrouted]} {
+  puts "ECO nets without wires after the detailed route: [llength $unrouted],\
+ first [lmap net [lrange $unrouted 0 9] { $net getName }]"
+  remove_fillers
+  global_route -start_incremental
+  foreach net $unrouted {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_unrouted.rpt
+  detailed_route {*}$route_args
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  source $::env(FLOW_SCRIPTS)/supply_connect.tcl
+}
+
+if { ![design_is_routed -verbose] } {
+  write_db $::env(OBJECTS_DIR)/eco_route_failed.odb
   error "ECO left unrouted nets"
 }
 
