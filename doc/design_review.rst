@@ -49,10 +49,12 @@ First round
 |       |                                                                 |          | on the whole-word macros; two pattern nets for ``A_BIST_DIN``.   | hold in func misses by 0.14 ns at ``A_DIN`` (7 to 22       |
 |       |                                                                 |          |                                                                  | endpoints) with no ECO yet (run 17); open                  |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-10 | The double-width clock rule started at the root buffer.         | low      | The rule starts at the buffer behind the ``clk`` pin.            | not met: global routing does not finish with a width or    |
-|       |                                                                 |          |                                                                  | spacing rule on the trunk nets (run 13); ``make            |
-|       |                                                                 |          |                                                                  | clock-check`` finds 2,323 trunk segments at minimum width  |
-|       |                                                                 |          |                                                                  | (run 17); listed open                                      |
+| DR-10 | The double-width clock rule started at the root buffer.         | low      | The rule starts at the buffer behind the ``clk`` pin.            | not met, three attempts: a rule on the trunk nets at       |
+|       |                                                                 |          |                                                                  | global routing does not finish (run 13, and run 18's tree  |
+|       |                                                                 |          |                                                                  | with the gapped floorplan); the rule applied after routing |
+|       |                                                                 |          |                                                                  | as an ECO left 209 narrow Metal2 segments and 38 router    |
+|       |                                                                 |          |                                                                  | violations (run 18), against 2,297 narrow segments without |
+|       |                                                                 |          |                                                                  | it; listed open                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-11 | The throughput margin was overstated.                           | low      | 1,020 tiles a frame, 27% in hand.                                | ``FIGURE tile_cycles`` of ``test=workload``                |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+

@@ -953,9 +953,31 @@ Checks without an entry
   deck, but not by a fault entry.
 - The view read-back check has no entry yet.
 
-On a routed database, check-targets cannot evaluate ``keep-out clear``. This
-OpenROAD's Python has no ``odb.dbWireShapeItr``, and on run 17's
-``6_final.odb`` the target prints ``FAIL keep-out clear: not evaluated
-(AttributeError: module 'odb' has no attribute 'dbWireShapeItr')``. The entry
-therefore runs on the placed database, where the nets have no wires, and
-wires in the keep-out are not checked by check-targets.
+On a routed database, check-targets once could not evaluate ``keep-out
+clear``, since this OpenROAD's Python has no ``odb.dbWireShapeItr``. It now
+walks the wires with ``dbWirePathItr`` and passes on run 17's and run 18's
+routed databases (``PASS keep-out clear: ... holds no cell, pin or wire``). The
+fault entry still runs on the placed database, so the wire branch has not been
+seen to fail.
+
+The grid check was seen to fail on these inputs (run 17's ``6_final.odb``):
+
++------------------------------------------+-----------------------------------------+------+
+| Bad input                                | Line printed                            | Exit |
++==========================================+=========================================+======+
+| power table with the header only         | sums to no power                        | 2    |
++------------------------------------------+-----------------------------------------+------+
+| power table without its header           | is not an instance power table          | 2    |
++------------------------------------------+-----------------------------------------+------+
+| one row removed                          | cannot run (instance without a power    | 2    |
+| (``clkbuf_leaf_95_clk_regs``)            | row)                                    |      |
++------------------------------------------+-----------------------------------------+------+
+| a fill cell's row given power            | cannot run                              | 2    |
++------------------------------------------+-----------------------------------------+------+
+| ``--bist 0``                             | cannot run                              | 2    |
++------------------------------------------+-----------------------------------------+------+
+
+The grid check now runs on the routed database: ``write_pg_spice`` stopped with
+``map::at`` because the fill cells and the zero-power diodes had no current
+in the solver's table. Fill is deleted in memory before the solve (it carries
+no current), and zero-power rows are applied rather than skipped.

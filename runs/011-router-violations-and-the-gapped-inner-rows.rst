@@ -128,3 +128,30 @@ iterations, a rule of twice the minimum width (default spacing) on the 371
 trunk nets of ``clk`` went the way of run 13: while any overflow was left the
 global router took the rule off one net at a time (GRT-0273), seven nets in
 six minutes, and we stopped it.
+
+DR-10, attempt 3
+----------------
+
+The third attempt puts the rule on after routing, as an ECO: on run 18's routed
+database the 371 trunk nets of ``clk`` took a rule of twice the minimum width
+(0.4 um on Metal2 to Metal5, 3.28 um on TopMetal1), their wires were taken
+out, the global routes were rebuilt from run 18's guides and the nets routed
+again in detail, with every other wire in place. The rule stayed on all 371
+nets. The detailed route left 38 violations after eight iterations (70 min,
+four threads), and ``scripts/clock_tree_check.py`` on that database read:
+
++-------------------------------------+----------------+------------------+
+|                                     | Run 18         | Attempt 3        |
++=====================================+================+==================+
+| Trunk segments under 2 x minimum    | 2,297          | 209 (206 Metal2) |
++-------------------------------------+----------------+------------------+
+| Skew, slow corner, extracted        | 302 ps         | 302 ps           |
++-------------------------------------+----------------+------------------+
+| Insertion, slow corner, extracted   | 1.697 ns       | 1.697 ns         |
++-------------------------------------+----------------+------------------+
+
+The register arrivals did not move. The narrow pieces are Metal2 jogs more than
+0.5 um from a pin, and 38 router violations remain, so this is not yet part of
+the flow. It is the best of the
+three attempts; the next step is to run it as a session of the ECO stage with
+the router's full iteration count.
