@@ -155,3 +155,26 @@ The register arrivals did not move. The narrow pieces are Metal2 jogs more than
 the flow. It is the best of the
 three attempts; the next step is to run it as a session of the ECO stage with
 the router's full iteration count.
+
+Whole sign-off of run 18 before the ECO
+---------------------------------------
+
+``signoff run -D variant=base -j 8 --record`` on run 18's routed, filled and
+streamed database (96 min; figures in ``runs/signoff.csv``): SIGNOFF FAIL, 23
+passed. Routing, DRC (kit deck, no waiver) and LVS pass; their pending rows
+failed only as rows with nothing under them. IR fails: VDD 2.41% (28.9 mV at
+(900.9, 1176.0) um) against 1.6%, where run 17 passed; run 17's macro grid ran
+over the halos, so its Metal5 straps were continuous along each abutted row
+and carried current east to west. Open: one antenna net (231.75 on Metal2),
+func setup -2.75 ns, func hold -0.197 ns, capture and shift hold -0.715 ns and
+recovery -0.356 ns, 620 slew pins, clock slew 305.6 ps (typical).
+
+The ECO stage
+-------------
+
+The ECO's repair sessions ran on run 18 (func before -2.753 ns and 620 slew
+pins, equal to sign-off; after func repair 0.000 ns, hold +0.163 ns; capture
+hold -0.715 to +0.163 ns with one delay cell). Its route session routed to no
+violation and no antenna net, but 176 nets made by the repairs had no wires
+(ODB-0232), and a second incremental route of those nets left them so. No ECO
+database was written. The failed database is kept for the next pass.
