@@ -168,3 +168,143 @@ proc hold_resizer_to_steiner_trees {} {
   rename design_is_routed eco_design_is_routed
   proc design_is_routed { args } { return 0 }
 }
+
+# DRIVER SIZING
+# repair_design judges a net by its Steiner tree, and a routed net that goes
+# round the macro rows is longer than that tree, so the extracted slew and
+# load of some nets stay over their limits after it (run 18's functional
+# repair left 124 slew and 5 capacitance pins at the slow corner, worst
+# 4.18 ns at _157665_/B1). The driver of each such net is swapped for the
+# next larger cell of its family, keeping the extracted parasitics, until the
+# net passes or the family has no larger cell. Cells in DONT_USE_CELLS and
+# dont-touch instances are left as they are.
+proc eco_dont_use { name } {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+proc eco_larger_master { master } {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family drive]} { return "" }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[string first "${family}_" $name] != 0} { continue }
+      set suffix [string range $name [string length "${family}_"] end]
+      if {![string is digit -strict $suffix] || $suffix <= $drive} { continue }
+      if {[eco_dont_use $name]} { continue }
+      if {$best eq "" || $suffix < $best_drive} {
+        set best $candidate
+        set best_drive $suffix
+      }
+    }
+  }
+  return $best
+}
+
+proc eco_driver_of { block pin_name } {
+  set slash [string last / $pin_name]
+  if {$slash < 0} { return "" }
+  # OpenSTA writes the brackets of flat register names escaped; the
+  # database may hold them either way
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst "NULL"
+  foreach candidate [list $inst_name [string map {\\ {}} $inst_name] \
+      [string map {[ \\[ ] \\]} [string map {\\ {}} $inst_name]]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} { break }
+  }
+  if {$inst eq "NULL"} {
+    puts "ECO: no instance found for pin $pin_name"
+    return ""
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} { return "" }
+  if {[$iterm isOutputSignal]} { return $inst }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return ""
+}
+
+# Swaps each instance for its next larger cell; returns how many it swapped.
+proc eco_upsize { insts } {
+  set swapped 0
+  foreach inst $insts {
+    if {[$inst isDoNotTouch]} { continue }
+    set larger [eco_larger_master [$inst getMaster]]
+    if {$larger eq ""} { continue }
+    $inst swapMaster $larger
+    incr swapped
+  }
+  return $swapped
+}
+
+proc eco_violating_pins { corner } {
+  set report $::env(OBJECTS_DIR)/eco_violators.rpt
+  report_check_types -max_slew -max_capacitance -violators -corner $corner > $report
+  set input [open $report]
+  set pins {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $input
+  file delete $report
+  return [lsort -unique $pins]
+}
+
+proc size_slew_drivers { label } {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 4} {incr round} {
+    set drivers [dict create]
+    foreach pin [eco_violating_pins slow] {
+      set inst [eco_driver_of $block $pin]
+      if {$inst ne ""} { dict set drivers [$inst getName] $inst }
+    }
+    set swapped [eco_upsize [dict values $drivers]]
+    puts "ECO $label: driver sizing round $round, [dict size $drivers] drivers of\
+ violating nets, $swapped swapped for a larger cell"
+    if {$swapped == 0} {
+      dict for {name inst} $drivers {
+        puts "ECO $label: left at [[$inst getMaster] getName]: $name"
+      }
+      break
+    }
+  }
+}
+
+# CLOCK LEAF DRIVERS
+# Sign-off limits the clock slew at register clock pins at the typical
+# corner (150 ps), which the ECO does not load. On run 18 the worst pin read
+# 305.6 ps there and 395.5 ps at the slow corner (a ratio of 0.773), so the
+# slow-corner threshold here, ECO_CLOCK_SLEW (0.17 ns), stands for 131 ps at
+# the typical corner. The driver of each leaf net with a clock pin over it is
+# swapped for the next larger buffer; repair_design leaves clock nets alone.
+proc size_clock_leaf_drivers { label } {
+  set block [ord::get_db_block]
+  set threshold $::env(ECO_CLOCK_SLEW)
+  for {set round 1} {$round <= 2} {incr round} {
+    set drivers [dict create]
+    set over 0
+    foreach pin [get_pins -hierarchical */CLK] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $threshold} { continue }
+      incr over
+      set inst [eco_driver_of $block [get_full_name $pin]]
+      if {$inst ne "" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+    set swapped [eco_upsize [dict values $drivers]]
+    puts "ECO $label: clock leaf round $round, $over clock pins over $threshold ns at the\
+ slow corner, $swapped of [dict size $drivers] leaf buffers swapped for a larger one"
+    if {$swapped == 0} { break }
+  }
+}

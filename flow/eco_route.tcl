@@ -61,17 +61,113 @@ set_global_routing_layer_adjustment TopMetal1 0.1
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 source $::env(FLOW_SCRIPTS)/macro_layers.tcl
 
+# SUPPLY GRID ADDITIONS
+# Two additions to the grid (grid_bars.tcl): the edge jumpers of the straps
+# over the north macro row, which pdn_edges.tcl missed, and Metal5 bars
+# across the core for the east-west current, VDD and VSS each every
+# ECO_BAR_PITCH um, half a pitch apart. Signal nets with shapes or vias on
+# the same layer within 0.6 um of an added shape lose their wires and are
+# routed again below.
+source $::env(ECO_PLAN)
+source $::env(FLOW_SCRIPTS)/grid_bars.tcl
+set tech [ord::get_db_tech]
+set metal5 [$tech findLayer Metal5]
+set bar_pitch $::env(ECO_BAR_PITCH)
+set bar_width $::env(ECO_BAR_WIDTH)
+set grid_boxes [add_strap_jumpers]
+foreach bar [concat [add_grid_bars VDD [expr {$bar_pitch / 2.0}] $bar_pitch $bar_width] \
+    [add_grid_bars VSS $bar_pitch $bar_pitch $bar_width]] {
+  lappend grid_boxes [list $metal5 {*}$bar]
+}
+
+proc nets_near_boxes { block boxes margin } {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set near 0
+    while {!$near && [$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$shape getTechLayer]]
+        }
+        foreach box $boxes {
+          lassign $box layer x1 y1 x2 y2
+          if {$layer ni $layers} { continue }
+          if {[$shape xMax] + $margin > $x1 && [$shape xMin] - $margin < $x2
+              && [$shape yMax] + $margin > $y1 && [$shape yMin] - $margin < $y2} {
+            set near 1
+            break
+          }
+        }
+        if {$near} { break }
+      }
+    }
+    if {$near} { lappend found $net }
+  }
+  return $found
+}
+set bar_nets [nets_near_boxes $block $grid_boxes [expr {round(0.6 * [$tech getDbUnitsPerMicron])}]]
+puts "ECO grid: [llength $grid_boxes] shapes added, [llength $bar_nets] signal nets near them routed again"
+
 # INCREMENTAL GLOBAL ROUTE
-# Each net changed since the base database has one pin connected again inside
-# the incremental route, so that the router takes it for rerouting.
-global_route -start_incremental
-foreach net [changed_nets] {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
+# The repair sessions wrote their nets to the database, where the global
+# router of this session finds them at -start_incremental as they are: a new
+# net then has no route, and one whose pins changed keeps its old guides, and
+# neither is routed again, since their pins did not move inside the
+# incremental window. Run 18's first ECO left 176 new nets without wires so.
+# The pins of every changed net are therefore taken off before the
+# incremental window opens and connected again inside it, which the router
+# counts as a change of pins (a test on run 18's shift database: 607 nets
+# without guides before, none after). The base guides are read first, so
+# that the router counts the routes of unchanged nets as used capacity.
+proc write_guides_from_db { block path } {
+  set output [open $path w]
+  foreach net [$block getNets] {
+    set guides [$net getGuides]
+    if {![llength $guides]} { continue }
+    puts $output [$net getName]
+    puts $output "("
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $output "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $output ")"
+  }
+  close $output
+}
+
+proc reroute_nets_open { nets } {
+  set saved {}
+  foreach net $nets {
+    set iterms [$net getITerms]
+    lappend saved [list $net $iterms]
+    foreach iterm $iterms { $iterm disconnect }
+  }
+  global_route -start_incremental
+  foreach pair $saved {
+    lassign $pair net iterms
+    foreach iterm $iterms { $iterm connect $net }
   }
 }
+
+write_guides_from_db $block $::env(OBJECTS_DIR)/eco_base.guide
+read_guides $::env(OBJECTS_DIR)/eco_base.guide
+set reroute [dict create]
+foreach net [concat [changed_nets] $bar_nets] {
+  dict set reroute [$net getName] $net
+}
+reroute_nets_open [dict values $reroute]
 
 # LEGALISATION
 # Cells of the base database with their master unchanged are locked, so that
@@ -111,7 +207,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach net [changed_nets] {
+foreach net [dict values $reroute] {
   dict set touched [$net getName] $net
 }
 set destroyed 0
@@ -172,12 +268,7 @@ if {[llength $unrouted]} {
   puts "ECO nets without wires after the detailed route: [llength $unrouted],\
  first [lmap net [lrange $unrouted 0 9] { $net getName }]"
   remove_fillers
-  global_route -start_incremental
-  foreach net $unrouted {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
+  reroute_nets_open $unrouted
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_unrouted.rpt
   detailed_route {*}$route_args

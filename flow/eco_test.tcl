@@ -21,10 +21,19 @@ puts "ECO $mode: $estimated nets changed since the base database, estimated"
 read_mode $mode
 eco_report "before $mode hold repair, $mode"
 
-# HOLD REPAIR
-# Setup in this mode is kept by the resizer. Functional setup is timed again
-# after routing.
+# SETUP AND RECOVERY REPAIR
+# With test_mode set, the reset bypass takes rst_n straight to the registers'
+# reset pins, and on run 18 its recovery checks at thirteen output packer
+# registers missed the port budget by 0.36 ns in both test modes, which the
+# functional mode does not see. Setup repair with this mode's constraints
+# loaded sizes and buffers that path. Functional setup is timed again after
+# routing.
 hold_resizer_to_steiner_trees
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+eco_report "after $mode setup repair, $mode"
+
+# HOLD REPAIR
+# Setup in this mode is kept by the resizer.
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_report "after $mode hold repair, $mode"
 

@@ -67,16 +67,26 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
-ECO_ORFS = ECO_SOURCE=$(FLOW_RESULTS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Setup margin of the ECO's repairs, for the nets that routing makes longer
+# than their Steiner estimate. It is part of the ECO's content hash.
+ECO_SETUP_MARGIN = 0.1
+# Slow-corner clock slew above which a leaf buffer is enlarged (eco_common.tcl)
+ECO_CLOCK_SLEW = 0.17
+# Metal5 supply bars added by the ECO (grid_bars.tcl): pitch per net and width, um
+ECO_BAR_PITCH = 100
+ECO_BAR_WIDTH = 4
+ECO_ORFS = ECO_SOURCE=$(FLOW_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_BAR_PITCH=$(ECO_BAR_PITCH) ECO_BAR_WIDTH=$(ECO_BAR_WIDTH) \
+	ECO_PLAN=$(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/base/floorplan_plan.tcl $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
-ECO_SOURCES = $(sort $(wildcard flow/eco*.tcl)) flow/macro_layers.tcl flow/supply_connect.tcl \
+ECO_SOURCES = $(sort $(wildcard flow/eco*.tcl)) flow/grid_bars.tcl flow/macro_layers.tcl flow/supply_connect.tcl \
 	$(wildcard constraints/*.sdc) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 eco: route
 	mkdir -p $(ECO_RESULTS)
-	sum=`cat $(ECO_SOURCES) | sha1sum | cut -c1-40`; \
+	sum=`{ cat $(ECO_SOURCES); echo $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_BAR_PITCH) $(ECO_BAR_WIDTH); } | sha1sum | cut -c1-40`; \
 	if [ "$$sum" != "`cat $(ECO_RESULTS)/eco.sources 2>/dev/null`" ]; then \
 		rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco.sources $(ECO_OBJECTS)/eco_*; \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_base || exit 1; \
