@@ -32,6 +32,8 @@ MARGIN_NS = EDGE_GAP + 2 * BAR_WIDTH + BAR_GAP + LANDING_GAP
 STRAP_WIDTH = 4.0         # TopMetal1 straps over the core
 STRAP_PITCH = 150.0       # per net
 STRAP_KEEP = 2            # over an inner row only every second strap pair stays
+RAIL_BAR_WIDTH = 4.0      # Metal5 bars across the core, on a rail of their net
+RAIL_BAR_PITCH = 100.0    # per net
 PIN_LENGTH = 20.0         # supply pin squares on the bars
 
 # Macro rows by name. Each half has an inner row that faces the spine and an
@@ -415,6 +417,7 @@ def main():
             plan.write(f"  {tcl_list((band[0],) + tuple(grid.fine(value) for value in band[1:]))}\n")
         plan.write("}\n")
         plan.write(f"set ::plan_strap {tcl_list((STRAP_WIDTH, STRAP_PITCH, strap_offset))}\n")
+        plan.write(f"set ::plan_rail_bars {tcl_list((RAIL_BAR_WIDTH, RAIL_BAR_PITCH))}\n")
         plan.write("set ::plan_strap_bands {\n")
         for band in bands:
             plan.write(f"  {tcl_list(band)}\n")

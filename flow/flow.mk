@@ -32,7 +32,7 @@ synth: $(MACRO_LIBS)
 # tracked by content: when a stage's sources change, that stage's results are
 # cleared, and ORFS rebuilds the stages behind it.
 PLACE_SOURCES = flow/config.mk $(wildcard constraints/*.sdc) $(addprefix flow/,floorplan_init.tcl floorplan.py macro_layers.tcl \
-	scan_replace.tcl make_tracks.tcl fastroute.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_edges.tcl pins.tcl \
+	scan_replace.tcl make_tracks.tcl fastroute.tcl macro_place.tcl tapcell.tcl pdn.tcl pdn_edges.tcl grid_bars.tcl pins.tcl \
 	scan_stitch.tcl capture_place.tcl place_resize.tcl place_repair.tcl)
 CTS_SOURCES = flow/cts_prepare.tcl flow/cts_repair.tcl
 ROUTE_SOURCES = flow/route_layers.tcl flow/macro_layers.tcl flow/macro_diodes.tcl flow/supply_connect.tcl

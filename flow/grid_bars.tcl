@@ -1,15 +1,15 @@
 # METAL5 BARS ACROSS THE CORE
 # The plan's grid has Metal5 straps across the rows, for the east-west
-# current that TopMetal1 (north to south) cannot carry. The core grid built
-# before routing has none (pdn.tcl: straps tied to the rails took Metal2 and
-# Metal4 under them), so only the Metal1 rails carried current east to west,
-# and run 18 dropped 2.41% on VDD against the specification's 1.6%. These
-# bars join only the TopMetal1 straps of their own net. Each lies centred on
-# a rail of its net, so that it passes the other net's straps between that
-# net's via stacks (their Metal5 pads are 1.26 um tall at the rail pitch of
-# 7.56 um), and stops short of every macro's halo and of the keep-out. At a
-# crossing with a strap of its own net it takes extra TopVia1 cuts above and
-# below the row of the strap's own via stack.
+# current that TopMetal1 (north to south) cannot carry. Straps tied to the
+# rails took Metal2 and Metal4 under them (pdn.tcl), so these bars join only
+# the TopMetal1 straps of their own net. Without them, on run 18, only the
+# Metal1 rails carried current east to west. Each bar lies centred on a rail
+# of its net, so that it passes the other net's straps between that net's via
+# stacks (their Metal5 pads are 1.26 um tall at the rail pitch of 7.56 um),
+# and stops short of every macro's halo and of the keep-out. At a crossing
+# with a strap of its own net it takes extra TopVia1 cuts above and below the
+# row of the strap's own via stack. pdn_edges.tcl lays them at the floorplan;
+# the ECO lays them on a database built before them.
 proc grid_bars_microns { dbu value } { expr {round($value * $dbu)} }
 
 # Intervals of [lo, hi] left after cutting out the given [a, b] intervals.
@@ -75,6 +75,18 @@ proc add_grid_bars { net_name first pitch width } {
   lappend obstacles [list [grid_bars_microns $dbu [expr {$kx1 - 2.0}]] [grid_bars_microns $dbu [expr {$ky1 - 2.0}]] \
     [grid_bars_microns $dbu [expr {$kx2 + $::plan_halo + 2.0}]] [grid_bars_microns $dbu [expr {$ky2 + $::plan_halo + 2.0}]]]
 
+  # Bars already on the net (the floorplan's, where the ECO runs on a
+  # database that has them) are not laid again.
+  set existing {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box getDY] == 2 * $half
+          && [$box getDX] > 100 * $dbu} {
+        lappend existing [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+
   set wire [odb::dbSWire_create $net ROUTED]
   set bars {}
   set cuts 0
@@ -90,6 +102,7 @@ proc add_grid_bars { net_name first pitch width } {
     set y1 [expr {$best - $half}]
     set y2 [expr {$best + $half}]
     if {$y1 < [$core yMin] || $y2 > [$core yMax]} { continue }
+    if {[list $y1 $y2] in $existing} { continue }
     set blocked {}
     foreach obstacle $obstacles {
       lassign $obstacle ox1 oy1 ox2 oy2

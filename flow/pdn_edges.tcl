@@ -72,8 +72,13 @@ lassign [microns $dbu [list [[$block getCoreArea] xMin] [[$block getCoreArea] yM
 # VSS straps run on into the inner bars. VDD straps stop short of them and
 # pass under on Metal5 jumpers to the outer bars. pdngen trims each strap at
 # its last via, so an end within reach of the core edge counts as an edge.
+# Over an outer-row macro that last via is on the macro grid's last Metal5
+# pair, 30.3 um from the north edge (R0 macros) and 13.5 um from the south
+# edge (MX): with a reach of 20 um, run 18's straps over the north row had no
+# jumpers, the north bar fed the core west of gain_h0 through two straps, and
+# VDD dropped 2.41% where the specification allows 1.6%.
 set gap 2.0
-set reach 20.0
+set reach 45.0
 set strap_width [lindex $::plan_strap 0]
 foreach net_name {VDD VSS} {
   set net [dict get $nets $net_name]
@@ -143,3 +148,12 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+
+# METAL5 BARS
+# Bars across the core for the east-west current (grid_bars.tcl), VDD and VSS
+# each every plan_rail_bars pitch, half a pitch apart, joined only to the
+# TopMetal1 straps of their net.
+source $::env(FLOW_SCRIPTS)/grid_bars.tcl
+lassign $::plan_rail_bars rail_bar_width rail_bar_pitch
+add_grid_bars VDD [expr {$rail_bar_pitch / 2.0}] $rail_bar_pitch $rail_bar_width
+add_grid_bars VSS $rail_bar_pitch $rail_bar_pitch $rail_bar_width
