@@ -176,8 +176,8 @@ proc hold_resizer_to_steiner_trees {} {
 # repair left 124 slew and 5 capacitance pins at the slow corner, worst
 # 4.18 ns at _157665_/B1). The driver of each such net is swapped for the
 # next larger cell of its family, keeping the extracted parasitics, until the
-# net passes or the family has no larger cell. Cells in DONT_USE_CELLS and
-# dont-touch instances are left as they are.
+# net passes; where the family has no larger cell, a buffer takes over the
+# net. Cells in DONT_USE_CELLS and dont-touch instances are left as they are.
 proc eco_dont_use { name } {
   foreach pattern $::env(DONT_USE_CELLS) {
     if {[string match $pattern $name]} { return 1 }
@@ -260,18 +260,49 @@ proc eco_violating_pins { corner } {
   return [lsort -unique $pins]
 }
 
+# A driver that has no larger cell (sg13g2_o21ai_1 and a22oi_1 have none:
+# on run 18 they were most of the drivers left) gets a buffer beside it that
+# takes over its net, which the next round may size up in turn.
+set ::eco_slew_buffers 0
+proc eco_buffer_driver { inst } {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { continue }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set name "eco_slew_$::eco_slew_buffers"
+    insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] \
+      -net [get_nets [$net getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr ::eco_slew_buffers
+    return 1
+  }
+  return 0
+}
+
 proc size_slew_drivers { label } {
   set block [ord::get_db_block]
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 5} {incr round} {
     set drivers [dict create]
     foreach pin [eco_violating_pins slow] {
       set inst [eco_driver_of $block $pin]
       if {$inst ne ""} { dict set drivers [$inst getName] $inst }
     }
-    set swapped [eco_upsize [dict values $drivers]]
+    set swapped 0
+    set buffered 0
+    dict for {name inst} $drivers {
+      if {[$inst isDoNotTouch]} { continue }
+      if {[eco_larger_master [$inst getMaster]] ne ""} {
+        incr swapped [eco_upsize [list $inst]]
+      } elseif {![string match eco_slew_* $name]} {
+        incr buffered [eco_buffer_driver $inst]
+      }
+    }
     puts "ECO $label: driver sizing round $round, [dict size $drivers] drivers of\
- violating nets, $swapped swapped for a larger cell"
-    if {$swapped == 0} {
+ violating nets, $swapped swapped for a larger cell, $buffered given a buffer"
+    if {$swapped + $buffered == 0} {
       dict for {name inst} $drivers {
         puts "ECO $label: left at [[$inst getMaster] getName]: $name"
       }
