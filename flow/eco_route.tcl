@@ -171,7 +171,18 @@ reroute_nets_open [dict values $reroute]
 
 # LEGALISATION
 # Cells of the base database with their master unchanged are locked, so that
-# only new and resized cells move.
+# only new and resized cells move. The partial placement blockages (the pin
+# strips, the channel middles and the inner-row gaps, at 30 to 50% density)
+# shaped global placement; the detailed placer takes them as hard, and with
+# them in place run 18's ECO moved 237 new or resized cells more than 20 um
+# and 62 more than 100 um (a buffer for an SRAM's BIST data 255 um from its
+# pins: -8.8 ns after routing). They are removed first; a test on run 18's
+# shift database then moved 79 cells more than 20 um, none more than 46 um.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -139,6 +139,11 @@ proc add_grid_bars { net_name first pitch width } {
       }
     }
   }
+  # An empty special wire is written to the DEF as a bare ROUTED, which the
+  # GDS merge cannot read.
+  if {![llength [$wire getWires]]} {
+    odb::dbSWire_destroy $wire
+  }
   puts "grid bars: $net_name, [llength $bars] Metal5 bars of $width um, $cuts TopVia1 cuts"
   return $bars
 }
@@ -244,6 +249,9 @@ proc add_strap_jumpers {} {
         lappend added [list $layer {*}$coords]
       }
       incr count
+    }
+    if {![llength [$wire getWires]]} {
+      odb::dbSWire_destroy $wire
     }
     puts "grid bars: $count $net_name straps joined to the $net_name edge bars, $cuts TopVia1 cuts"
   }
