@@ -737,15 +737,23 @@ TopMetal1 straps above. The macro grid is three pairs of 3 um straps at 36 um
 (two on the gain macros), VDD at 13.5, 49.5 and 85.5 um from the macro's lower
 edge and VSS 5 um below each, so that in either orientation a VDD strap lies on
 the periphery's ``VDD!`` (39 um beside the pin edge) and one on the array's
-``VDDARRAY!``. The rails join the TopMetal1 straps directly, without Metal5
-straps in the core, whose via stacks blocked routing. TopMetal1 runs north to
-south, so only the rails, the macro grids and the edge bars carry current east
-to west. The two north taps are joined by TopMetal1 bars 20 um wide along the
-north edge, VSS inside and VDD outside, the two south taps likewise along the
-south edge (cut at the keep-out), and the east tap feeds TopMetal1 straps up the
-east edge. VSS straps run into the inner bar. VDD straps stop short of it and
-pass under it on Metal5 jumpers three straps wide to the outer bar, so no two
-nets cross on one layer. Each net has its own five pins on its own bar.
+``VDDARRAY!``. The rails join the TopMetal1 straps directly: Metal5 straps
+tied to the rails put a via stack under their whole length, which blocked
+routing. TopMetal1 runs north to south, so the current east to west is carried
+by Metal5 bars across the core, 4 um wide, every 100 um a net (VSS half a pitch
+from VDD), each on a rail of its own net so that it passes the other net's
+straps between that net's via stacks, joined only to the TopMetal1 straps of
+its net and stopped 7 um short of every macro and of the keep-out. The two
+north taps are joined by TopMetal1 bars 20 um wide along the north edge, VSS
+inside and VDD outside, the two south taps likewise along the south edge (cut
+at the keep-out), and the east tap feeds TopMetal1 straps up the east edge.
+VSS straps run into the inner bar. VDD straps stop short of it and pass under
+it on Metal5 jumpers three straps wide to the outer bar, so no two nets cross
+on one layer; every strap that ends within 45 um of the edge gets one, which
+includes the straps over the outer macro rows (trimmed at the macro grid's
+last pair, 30.3 um from the north edge). Each net has its own five pins on its
+own bar. Run 18 was laid out before the bars and with those jumpers missing
+(2.41% drop on VDD); its ECO adds both (``flow/grid_bars.tcl``).
 
 The workload draws 111.8 mW at the typical corner with extracted parasitics
 (run 17, sign-off's power), and the BIST window of half 0 draws 112.2 mW (run

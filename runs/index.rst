@@ -83,3 +83,18 @@ fill.
 |     |          | placed, tree, global  |        |         |         |          |     |           |                                  |
 |     |          | route; stopped        |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 18e | 306aa78  | ECO on run 18:        | -2.52  | -91.0   | -0.173  |          | 0   |           | The ECO on run 18 and the grid   |
+|     |          | repair, grid          |        |         |         |          |     |           | additions                        |
+|     |          | additions (north      |        |         |         |          |     |           |                                  |
+|     |          | jumpers, Metal5       |        |         |         |          |     |           |                                  |
+|     |          | bars), incremental    |        |         |         |          |     |           |                                  |
+|     |          | route, GDS, whole     |        |         |         |          |     |           |                                  |
+|     |          | sign-off              |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 20  | 5a16452  | grid at the floorplan | -0.259 | -4.32   | -0.410  | 102      | 0   |           | The ECO on run 18 and the grid   |
+|     |          | (jumpers, Metal5      |        |         |         |          |     |           | additions                        |
+|     |          | bars), 8 threads:     |        |         |         |          |     |           |                                  |
+|     |          | placed, tree, routed  |        |         |         |          |     |           |                                  |
+|     |          | with 0 violations,    |        |         |         |          |     |           |                                  |
+|     |          | ECO started           |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
