@@ -32,9 +32,10 @@ First round
 |       | during loader writes lost writes, and a BIST under a stall      |          | ``advance`` or BIST; an empty output FIFO is part of idle.       | ``m_axis_tready`` low; on the tree netlist,                |
 |       | compared stale data.                                            |          |                                                                  | ``make bist-netlist`` and sign-off gatesim pass (run 14)   |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-6  | Current from point taps cannot spread sideways on Metal5.       | medium   | TopMetal1 bars along the north and south edges and a strap up    | ``make grid-check`` with sign-off's workload power: fed at |
-|       |                                                                 |          | the east edge.                                                   | the five taps only, 1.72% drop, Metal5 at 56% by a tap;    |
-|       |                                                                 |          |                                                                  | sign-off's ir passes (run 17)                              |
+| DR-6  | Current from point taps cannot spread sideways on Metal5.       | medium   | TopMetal1 bars along the north and south edges and a strap up    | sign-off's ir: 2.41% on run 18, whose straps over the      |
+|       |                                                                 |          | the east edge, jumpers for every strap within 45 um of the edge, | north macro row had no jumpers; 1.30% VDD and 1.32% VSS    |
+|       |                                                                 |          | and Metal5 bars across the core tied only to TopMetal1.          | after the ECO added them (run 18 ECO); ``make grid-check`` |
+|       |                                                                 |          |                                                                  | at 1.25 x 113.8 mW: 1.633% and 1.642%                      |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-7  | Only TopMetal1 crosses an inner macro row, so the outer rows    | medium   | Routing up to TopMetal1 with bands over each inner row kept      | global-route detours and ``make clock-check``: 31 nets     |
 |       | were reached round the row ends.                                |          | clear of supply straps.                                          | with detours over 1 mm, 21 overflows and 3.24 ns insertion |
@@ -54,7 +55,7 @@ First round
 |       |                                                                 |          |                                                                  | with the gapped floorplan); the rule applied after routing |
 |       |                                                                 |          |                                                                  | as an ECO left 209 narrow Metal2 segments and 38 router    |
 |       |                                                                 |          |                                                                  | violations (run 18), against 2,297 narrow segments without |
-|       |                                                                 |          |                                                                  | it; listed open                                            |
+|       |                                                                 |          |                                                                  | it (2,406 on the ECO database); listed open                |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-11 | The throughput margin was overstated.                           | low      | 1,020 tiles a frame, 27% in hand.                                | ``FIGURE tile_cycles`` of ``test=workload``                |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+

@@ -11,32 +11,32 @@ tested through an IEEE 1149.1 TAP, memory BIST and full scan.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run 18 after detailed routing: macros by instance, standard
-cells as a density shade, the TopMetal1 supply grid, the pin edges by
-interface and the keep-out at the south-west corner. It is drawn by
-scripts/layout_picture.py from the final DEF.
+The picture is run 18 after the ECO: macros by instance, standard cells as a
+density shade, the TopMetal1 supply grid (the Metal5 bars are not drawn), the
+pin edges by interface and the keep-out at the south-west corner. It is drawn
+by scripts/layout_picture.py from the ECO variant's final DEF.
 
 **The block is not signed off.** Run 18 (flow of commit 3f66fe1, the gapped
-inner rows) is placed, given its tree and routed with no router violation.
-The whole `signoff run` on its routed database before the ECO stage
-(`-D variant=base`, figures in runs/signoff.csv) gives SIGNOFF FAIL with 23
-checks passing: routing, DRC, LVS, grid, power, equivalence, gate-level
-simulation and mutants pass; IR drop fails (VDD 2.41% against 1.6%); timing,
-slew, capacitance, fanout, clock slew and one antenna net are open, since the
-repair after routing is the ECO's. The ECO stage ran its four repair sessions
-on run 18 (func setup 0.000 ns, hold +0.163 ns, capture and shift hold
-+0.163 ns in its own timing, which equals sign-off's on run 17), but its
-route session left 176 nets created by the repair without wires, so no ECO
-database exists yet. Every failing item is in signoff/pending.
+inner rows) is placed, given its tree and routed with no router violation, and
+the ECO stage (scripts of commit 306aa78) has run on it end to end: repair,
+grid additions, incremental route with no router violation and no antenna
+net, fill and GDS. The whole `signoff run` on the ECO database is recorded
+in runs/signoff.csv and the run record of the ECO (runs/012). Its verdict and
+open items are below. The ECO's own timing after routing reads func setup
+-2.52 ns: its functional setup repair strung 21 `rebuffer` cells on one gain
+unit path, which legalisation spread out; that, and the slew pins it leaves,
+are the next fix. IR drop, which failed before the ECO (VDD 2.41%), is
+traced to straps over the north macro row that had no jumpers to the edge
+bar; the ECO adds them and Metal5 bars across the core.
 
 ## Targets
 
-Figures are from run 18 unless the run column says otherwise.
+Figures are from run 18 and its ECO (run 18e in the run table, whole sign-off in runs/signoff.csv) unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.147 ns; sign-off on the routed layout before the ECO: -2.75 ns, 341 endpoints; after the ECO's func repair (its own timing, equal to sign-off's on run 17): 0.000 ns | 18 |
-| Hold | no violation after repair | sign-off before the ECO: func -0.197 ns at SRAM A_DIN, capture and shift -0.715 ns on the configuration transfer; after the ECO's repairs (its own timing): func +0.163 ns, capture +0.163 ns, shift +0.164 ns | 18 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.147 ns; sign-off after the ECO: func setup -2.52 ns, one path through 21 rebuffer cells that the ECO's setup repair made (before the ECO: -2.75 ns); capture and shift setup +0.315 ns (recovery from `rst_n` met) | 18e |
+| Hold | no violation after repair | sign-off after the ECO: -0.173 ns slow, -0.214 ns fast in every mode (before the ECO: func -0.197 ns, capture and shift -0.715 ns) | 18e |
 | Throughput | 2,048 cycles a tile | 2,048 (`FIGURE tile_cycles` of `test=workload`) | bench |
 | Function | bench passes, 90% coverage, mutant bars | sign-off's bench, coverage and mutants pass; both mutant survivors argued equivalent in the verification plan | 18 |
 | Netlist | equal to the RTL | sign-off's size, structure, crossings and equiv pass on the routed netlist | 18 |
@@ -45,16 +45,16 @@ Figures are from run 18 unless the run column says otherwise.
 | Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire on the routed database; blockage on every layer (`make check-targets`) | 18 |
 | Pin edges | stream in west, out east, ring and TAP north | as specified (`make check-targets`) | 18 |
 | Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 | 18 |
-| Scan | 8 balanced chains, full scan | 8 chains of 868 flops (`make check-targets`); shift through every chain passed on run 17's netlist (`make scan-shift`) | 17 |
-| Memory BIST | through the TAP on the netlist | passed on run 17's netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 17 |
-| Reset | no control output unknown after reset | passed on run 17's netlist (`make reset-xcheck`) | 17 |
-| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 302 ps and 1.697 ns at the slow corner, extracted (`make clock-check` on the routed database) | 18 |
-| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,297 trunk segments at minimum width; the rule applied after routing (attempt 3) left 209 narrow segments and 38 router violations | 18 |
-| Routing | no violation | detailed route with no violation at the router's own iteration limit (38 min at 10 threads, then five antenna rounds); sign-off's routing, DRC (kit deck, no waiver) and LVS pass | 18 |
+| Scan | 8 balanced chains, full scan | 8 chains of 868 flops (`make check-targets`); shift through every chain passed on the ECO netlist (`make scan-shift`) | 18e |
+| Memory BIST | through the TAP on the netlist | passed on the ECO netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 18e |
+| Reset | no control output unknown after reset | passed on the ECO netlist (`make reset-xcheck`) | 18e |
+| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 295 ps and 1.697 ns at the slow corner, extracted (`make clock-check` on the ECO database) | 18e |
+| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,406 trunk segments at minimum width on the ECO database; the rule applied after routing (attempt 3) left 209 narrow segments and 38 router violations | 18e |
+| Routing | no violation | base route with no violation at the router's own iteration limit; the ECO's incremental route with no violation and no antenna net; sign-off's routing, antenna and LVS pass after the ECO | 18e |
 | Global routing | no overflow | 68 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 18 |
 | Power | about 76 mW expected (plan) | 111.8 mW on the workload, typical corner, extracted (sign-off's power; the plan is corrected) | 17 |
-| IR drop | under 2% at 1.25 times peak power | run 18: sign-off's ir fails, VDD 2.41% against 1.6% at the workload; run 17: sign-off's ir passed, `make grid-check` at 1.25 x 112.2 mW: 1.725% on VDD, 1.717% on VSS | 17 |
-| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails at 195.8% of the derated limit (fail); Metal5 73.7%, every other layer and via under 30% | 17 |
+| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes after the ECO: VDD 1.30%, VSS 1.32% against 1.6% at the workload (2.41% on VDD before); `make grid-check` at 1.25 x 113.8 mW: 1.633% VDD, 1.642% VSS | 18e |
+| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails at 155.4% of the derated limit (fail; 195.8% on run 17); Metal5 51.2%, every other layer and via under 34% | 18e |
 | BIST power (DR-8) | below the workload's | 112.2 mW in half 0's March window against 111.8 mW (ratio 1.004); the grid check is sized on the larger | 17 |
 
 Run numbers refer to the run table in runs/. This is a flat block, so flat
@@ -102,31 +102,32 @@ Test command (what CI runs): `make ci`.
 
 ## Open items
 
-Each failing item of the whole sign-off run is in signoff/pending with its
-figure. By class:
+Each failing item of the whole sign-off run on the ECO database is in
+signoff/pending with its figure. By class:
 
-- The ECO stage's route session leaves 176 nets made by the repairs without
-  wires (ODB-0232), even after a second incremental route of those nets, so
-  the ECO database is not written. Timing, slew, capacitance and fanout on
-  the routed layout wait for it. Before the ECO, sign-off read func setup
-  -2.75 ns (341 endpoints), 620 slew pins at the slow corner (worst 6.1 ns on
-  a net whose driver is far from its loads), 15 capacitance pins and 7 fanout
-  pins (`clkbuf_0_jtag_tck` drives 16; the ECO splits it).
-- Capture and shift: reset recovery from `rst_n` misses by 0.356 ns at 13
-  output packer registers, since test mode takes the reset past its
-  synchroniser and the ECO repairs only hold in the test modes.
-- Antennas: one net after five rounds of the router's repair
-  (`u_block_matcher.cache_work[1][129]`, ratio 231.75 on Metal2). The strict
-  deck (`make antenna-strict`) found 799 gates over the ratio on run 17's
-  unfinished route and has not run on run 18's GDS.
+- Timing: func setup -2.52 ns on one gain unit path through a chain of 21
+  `rebuffer` cells that the ECO's functional setup repair made and
+  legalisation spread out; hold -0.173 ns (slow) and -0.214 ns (fast) in every
+  mode. The next ECO pass removes such chains after the setup repair and
+  legalises inside the repair session.
+- Electrical: 127 slew pins at the slow corner (worst 4.57 ns at `wire9498/A`),
+  17 capacitance pins and 8 fanout pins (worst `fanout11729`, 15 loads against
+  8) after routing; the ECO's repair session itself ended with none, on
+  Steiner estimates shorter than the routes.
+- Clock slew at the typical corner on leaves already at the largest buffer.
 - The clock trunk rule (DR-10): three attempts are recorded (runs 13, 18 and
-  the post-route rule of run 18); the best leaves 209 narrow segments.
-- Clock skew 302 ps against the plan's 300 ps.
-- Electromigration on the Metal1 rails at 195.8% of the derated limit (run
-  17). The cause is current flowing east to west along the rails between
-  straps at different voltages, worst beside straps cut for the clear bands;
-  restoring the cut straps and adding Metal5 bars brought it to 139% in the
-  solver, not under 80%.
+  the post-route rule of run 18); the best leaves 209 narrow segments, and the
+  ECO database has 2,406.
+- Electromigration on the Metal1 rails at 155.4% of the derated limit (own
+  grid check). The cause is current along the rails between straps at
+  different voltages, worst between the south inner-row macros.
+- Run 18's ECO route session was run by hand with the committed scripts, and
+  the stage's content hash written for them afterwards; run 18 was placed with
+  10 threads (the Makefile uses 8), so a rebuild is not bit-identical. Run 20
+  is the same flow with the grid fixed at the floorplan and 8 threads; its ECO
+  was still running at this commit.
+- The hand-off views (`make views`, `make views-check`) were built and read
+  back on run 17 only, not on the ECO database.
 - The release run from a clean checkout (`make signoff`) has not been made;
   the flow to GDS alone takes about three hours here.
 - The two surviving mutants are argued equivalent in the verification plan,
