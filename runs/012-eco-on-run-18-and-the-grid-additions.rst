@@ -187,8 +187,13 @@ Makefile's count. Placed slow-corner WNS -0.259 ns (TNS -4.32 ns, run 18 at
 10 threads: -0.147 ns), 50.8% utilisation; global route left 102 overflowing
 edges (run 18: 68); the detailed route went 29,176 / 12,631 / 10,081 / 365 /
 66 / 20 violations to none, and the antenna rounds to no net, in 2 h 52 min
-on a machine shared with run 18's ECO. Its ECO's functional session ended at
--0.141 ns. A ``make early`` started later in its folder found the floorplan
+on a machine shared with run 18's ECO. Its ECO added no bar (the floorplan had them) but
+still joined ten VDD straps to the north bar, so the longer reach in
+``pdn_edges.tcl`` did not catch them at the floorplan (not yet explained; the
+ECO's jumpers stand in); its functional session ended at -0.141 ns, and after its
+incremental route (no violation) its own timing read setup -2.670 ns, hold
+-0.309 ns (slow) and -0.386 ns (fast), 49 slew and 7 capacitance pins: the
+same kind of result as run 18's ECO. A ``make early`` started later in its folder found the floorplan
 scripts changed by a cherry-picked commit and began placing again at another
 thread count; it was stopped, so run 20's placed database is gone, while its
 routed database and ECO remain.
