@@ -205,11 +205,23 @@ proc add_strap_jumpers {} {
         lappend straps [list $x1 $y1 $x2 $y2]
       }
     }
+    # Ends already carried on by another TopMetal1 box of the net (the
+    # floorplan's own extension) are joined; run 20's ECO laid a second
+    # jumper on each before this check.
+    set ends {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $top_metal} { continue }
+        lappend ends [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      }
+    }
     set wire [odb::dbSWire_create $net ROUTED]
     set count 0
     set cuts 0
     foreach strap $straps {
       lassign $strap x1 y1 x2 y2
+
       if {$core_y2 - $y2 >= 20.0 && $core_y2 - $y2 < 45.0} {
         set side north
         set end $y2
@@ -219,6 +231,15 @@ proc add_strap_jumpers {} {
       } else {
         continue
       }
+      set carried 0
+      foreach other $ends {
+        lassign $other ox1 oy1 ox2 oy2
+        if {$ox1 <= $x1 && $ox2 >= $x2 && (($side eq "north" && abs($oy1 - $end) < 0.001)
+            || ($side eq "south" && abs($oy2 - $end) < 0.001))} {
+          set carried 1
+        }
+      }
+      if {$carried} { continue }
       lassign [dict get $bars $side VSS] vss_x1 vss_y1 vss_x2 vss_y2
       lassign [dict get $bars $side VDD] vdd_x1 vdd_y1 vdd_x2 vdd_y2
       if {$x1 < $vss_x1 || $x2 > $vss_x2} { continue }

@@ -188,9 +188,12 @@ Makefile's count. Placed slow-corner WNS -0.259 ns (TNS -4.32 ns, run 18 at
 edges (run 18: 68); the detailed route went 29,176 / 12,631 / 10,081 / 365 /
 66 / 20 violations to none, and the antenna rounds to no net, in 2 h 52 min
 on a machine shared with run 18's ECO. Its ECO added no bar (the floorplan had them) but
-still joined ten VDD straps to the north bar, so the longer reach in
-``pdn_edges.tcl`` did not catch them at the floorplan (not yet explained; the
-ECO's jumpers stand in); its functional session ended at -0.141 ns, and after its
+laid a second jumper on the ten north VDD straps, which the floorplan had
+already joined: the strap's own box still ends 30.3 um from the edge, with
+the floorplan's extension a box of its own. The duplicates are shapes of the
+same net on the same places. ``add_strap_jumpers`` now skips an end that
+another TopMetal1 box of the net carries on (tried on both databases: 10
+straps joined on run 18's, none on run 20's); its functional session ended at -0.141 ns, and after its
 incremental route (no violation) its own timing read setup -2.670 ns, hold
 -0.309 ns (slow) and -0.386 ns (fast), 49 slew and 7 capacitance pins: the
 same kind of result as run 18's ECO. A ``make early`` started later in its folder found the floorplan
