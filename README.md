@@ -122,7 +122,8 @@ signoff/pending with its figure. By class:
   grid check). The cause is current along the rails between straps at
   different voltages, worst between the south inner-row macros.
 - Run 18's ECO route session was run by hand with the committed scripts, and
-  the stage's content hash written for them afterwards; run 18 was placed with
+  the stage's content hash written for them afterwards (a later commit
+  changed the jumper script, so `make` now redoes the ECO); run 18 was placed with
   10 threads (the Makefile uses 8), so a rebuild is not bit-identical. Run 20
   is the same flow with the grid fixed at the floorplan and 8 threads; its ECO
   was still running at this commit.
