@@ -200,3 +200,17 @@ same kind of result as run 18's ECO. A ``make early`` started later in its folde
 scripts changed by a cherry-picked commit and began placing again at another
 thread count; it was stopped, so run 20's placed database is gone, while its
 routed database and ECO remain.
+
+Whole sign-off after the ECO
+----------------------------
+
+``signoff run -j 8 --record --out build/signoff/whole-eco`` on the ECO
+variant (98 min; DRC 5,358 s; figures in ``runs/signoff.csv``): SIGNOFF OPEN,
+27 passed. DRC (kit deck, no waiver), LVS, routing, antenna, IR (VDD 1.30%,
+VSS 1.32%), grid, power, equivalence, gate-level simulation, bench, coverage
+and mutants pass. Open, all in pending: slack (func setup -2.521 ns, hold
+-0.173 ns slow and -0.213 ns fast in every mode; capture and shift setup
++0.315 ns), electrical (127 slew pins, worst 4.57 ns at ``wire9498/A``; 17
+capacitance; 8 fanout, worst 15 loads at ``fanout11729``) and clock slew at the
+typical corner (721.7 ps at ``macro_bist_en[7]``'s clock pin, 35 pins over
+150 ps, against 305.6 ps before the ECO).

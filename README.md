@@ -21,8 +21,10 @@ inner rows) is placed, given its tree and routed with no router violation, and
 the ECO stage (scripts of commit 306aa78) has run on it end to end: repair,
 grid additions, incremental route with no router violation and no antenna
 net, fill and GDS. The whole `signoff run` on the ECO database is recorded
-in runs/signoff.csv and the run record of the ECO (runs/012). Its verdict and
-open items are below. The ECO's own timing after routing reads func setup
+in runs/signoff.csv and the run record of the ECO (runs/012): SIGNOFF OPEN,
+27 checks passing (DRC with the kit deck and no waiver, LVS, routing, antenna,
+IR drop at 1.30% VDD and 1.32% VSS, and the rest); slack, clocks and
+electrical open, each in signoff/pending. The ECO's own timing after routing reads func setup
 -2.52 ns: its functional setup repair strung 21 `rebuffer` cells on one gain
 unit path, which legalisation spread out; that, and the slew pins it leaves,
 are the next fix. IR drop, which failed before the ECO (VDD 2.41%), is
@@ -114,7 +116,10 @@ signoff/pending with its figure. By class:
   17 capacitance pins and 8 fanout pins (worst `fanout11729`, 15 loads against
   8) after routing; the ECO's repair session itself ended with none, on
   Steiner estimates shorter than the routes.
-- Clock slew at the typical corner on leaves already at the largest buffer.
+- Clock slew at the typical corner: 721.7 ps at `macro_bist_en[7]`'s clock pin,
+  35 pins over 150 ps, worse than before the ECO (305.6 ps): the ECO enlarged
+  16 leaf buffers and rerouted clock nets near the new bars, and this was not
+  judged before routing.
 - The clock trunk rule (DR-10): three attempts are recorded (runs 13, 18 and
   the post-route rule of run 18); the best leaves 209 narrow segments, and the
   ECO database has 2,406.
