@@ -339,3 +339,341 @@ proc size_clock_leaf_drivers { label } {
     if {$swapped == 0} { break }
   }
 }
+
+# CHANGES SINCE THE BASE DATABASE
+# Instances that are new, resized or moved since the base database (read by
+# read_base), and every signal net that one of them touches or whose pins
+# changed.
+proc eco_changed_insts {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::base_master $name]
+        && [dict get $::base_master $name] eq [[$inst getMaster] getName]
+        && [dict get $::base_location $name] eq [$inst getLocation]} {
+      continue
+    }
+    lappend found $inst
+  }
+  return $found
+}
+
+proc eco_touched_nets {} {
+  set nets [dict create]
+  foreach inst [eco_changed_insts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [changed_nets] {
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+# Estimates every touched net from its Steiner tree; the others keep the
+# base extraction.
+proc estimate_touched_nets {} {
+  set estimated 0
+  foreach net [eco_touched_nets] {
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} { continue }
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+  }
+  return $estimated
+}
+
+# LEGALISATION INSIDE THE REPAIR SESSIONS
+# repair_timing and repair_design place their new cells where the net wants
+# them, on top of others, and run 18's ECO legalised them only in the route
+# session, after every repair: a chain of 21 new buffers, stacked at one spot
+# when the functional repair timed it at +0.103 ns, was spread over about
+# 50 um and read -2.52 ns after routing. Each repair step is therefore
+# legalised at once and timed again on the legal places. Cells of the base
+# database at their own place with their own master are locked, so that only
+# new and resized cells move. The partial placement blockages (pin strips,
+# channel middles, inner-row gaps) shaped global placement only; the detailed
+# placer takes them as hard (run 18: cells moved up to 255 um with them, 45 um
+# without), so they are removed first.
+proc eco_legalise { label } {
+  set block [ord::get_db_block]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  set locked {}
+  set free [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+    set name [$inst getName]
+    if {[dict exists $::base_master $name]
+        && [dict get $::base_master $name] eq [[$inst getMaster] getName]
+        && [dict get $::base_location $name] eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      dict set free $name [list $inst [$inst getLocation]]
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set worst 0.0
+  set worst_name ""
+  set over_20 0
+  dict for {name entry} $free {
+    lassign $entry inst location
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$move > 20} { incr over_20 }
+    if {$move > $worst} {
+      set worst $move
+      set worst_name $name
+    }
+  }
+  set estimated [estimate_touched_nets]
+  puts "ECO $label: legalised [dict size $free] new or resized cells, $over_20 moved more than\
+ 20 um, worst [format %.1f $worst] um ($worst_name); $estimated touched nets estimated"
+}
+
+# REBUFFER CHAINS
+# repair_timing can string new rebuffer cells in series on a side path (run
+# 18: 21 sg13g2_buf_1 in a row on a gain unit path). New rebuffer cells that
+# stand in a series of three or more are removed, named one by one:
+# remove_buffers without a matching name removes every buffer, the clock
+# tree's too.
+proc eco_rebuffer_chains { label } {
+  set block [ord::get_db_block]
+  set new [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::base_master $name] || ![string match rebuffer* $name]} { continue }
+    dict set new $name $inst
+  }
+  # the new rebuffer that drives each new rebuffer's input, if any
+  set upstream [dict create]
+  set has_downstream [dict create]
+  dict for {name inst} $new {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { continue }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [dict exists $new [[$other getInst] getName]]} {
+          dict set upstream $name [[$other getInst] getName]
+          dict set has_downstream [[$other getInst] getName] 1
+        }
+      }
+    }
+  }
+  # walk each chain from its last cell up to its first
+  set remove [dict create]
+  set longest 0
+  dict for {name inst} $new {
+    if {[dict exists $has_downstream $name]} { continue }
+    set chain [list $name]
+    set cell $name
+    while {[dict exists $upstream $cell] && [llength $chain] <= [dict size $new]} {
+      set cell [dict get $upstream $cell]
+      lappend chain $cell
+    }
+    if {[llength $chain] > $longest} { set longest [llength $chain] }
+    if {[llength $chain] >= 3} {
+      foreach cell $chain { dict set remove $cell 1 }
+    }
+  }
+  set names [dict keys $remove]
+  puts "ECO $label: [dict size $new] new rebuffer cells, longest series [expr {$longest}],\
+ [llength $names] in series of three or more removed"
+  if {[llength $names]} {
+    set cells [get_cells $names]
+    if {[llength $cells] != [llength $names]} {
+      error "ECO $label: [llength $names] rebuffer names matched [llength $cells] cells"
+    }
+    remove_buffers {*}$names
+    estimate_touched_nets
+  }
+  return [llength $names]
+}
+
+proc eco_worst_path { label } {
+  puts "ECO $label: worst setup path at the slow corner"
+  report_checks -path_delay max -corner slow -group_path_count 1 -fields {fanout cap slew} -format full_clock_expanded
+}
+
+# CLOCK NETS OVER THE FANOUT LIMIT
+# repair_design leaves clock nets alone, and the tree builder leaves a few
+# nets over the Liberty fanout limit of 8 (the root of jtag_tck with 16
+# loads, a clk_regs branch with 10). The driver of such a net is cloned, and
+# the loads are split by location between the driver and its clones, so that
+# no sink gains a stage and the tree's balance holds. Where the driver is a
+# port or its own input net has no room for the clones, the groups go behind
+# new sg13g2_buf_8 instead. The cells are made in the database: insert_buffer
+# stopped with a floating-point exception in the legaliser here
+# (Opendp::pointOffMacro).
+proc eco_pin_location { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+proc eco_split_clock_nets { prefix } {
+  set block [ord::get_db_block]
+  set stage_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+  set limit 8
+  set split_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} { continue }
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[eco_pin_location $iterm]]
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq ""} { continue }
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+
+    # along the wider side of the loads' box
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set ordered [lsort -integer -index $index $loads]
+    set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+
+    set driver_inst [$driver getInst]
+    set input_net ""
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal]} { set input_net [$iterm getNet] }
+    }
+    set clone 0
+    if {$input_net ne "" && $input_net ne "NULL" && [string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+      set input_loads 0
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isInputSignal]} { incr input_loads }
+      }
+      set clone [expr {$input_loads + $groups - 1 <= $limit}]
+    }
+
+    # the first group stays on the driver when cloning
+    set first [expr {$clone ? 1 : 0}]
+    for {set group $first} {$group < $groups} {incr group} {
+      set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name "${prefix}_${split_nets}_$group"
+      set master [expr {$clone ? [$driver_inst getMaster] : $stage_buffer}]
+      set buffer [odb::dbInst_create $block $master $name]
+      set group_net [odb::dbNet_create $block "${name}_net"]
+      $group_net setSigType CLOCK
+      set x 0
+      set y 0
+      foreach member $members {
+        lassign $member iterm load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect [expr {$clone ? $input_net : $net}]
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $group_net
+        }
+      }
+      set centre [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+      $buffer setLocation {*}[eco_nearest $members $centre]
+      $buffer setPlacementStatus PLACED
+    }
+    incr split_nets
+    puts "ECO clock net [$net getName]: [llength $loads] loads split into $groups groups,\
+ [expr {$clone ? "driver [$driver_inst getName] cloned" : "behind new buffers"}]"
+  }
+  return $split_nets
+}
+
+# Location of the member ({object x y}) nearest to a point
+proc eco_nearest { members point } {
+  lassign $point px py
+  set best ""
+  set best_distance 0
+  foreach member $members {
+    lassign $member object x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $x $y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# FANOUT
+# repair_design leaves some nets over the Liberty fanout limit of 8 (run 18:
+# 8 pins at sign-off, worst 15 loads). The loads of each such net are split
+# by location into groups under the limit, each behind a new sg13g2_buf_4 at
+# the group's centre.
+set ::eco_fanout_buffers 0
+proc eco_split_fanout { label } {
+  set report $::env(OBJECTS_DIR)/eco_fanout.rpt
+  report_check_types -max_fanout -violators > $report
+  set input [open $report]
+  set drivers {}
+  while {[gets $input line] >= 0} {
+    if {[regexp {^(\S+)\s+(\d+)\s+(\d+)\s+-?[0-9.]+ \(VIOLATED\)} $line -> pin limit fanout]} {
+      lappend drivers $pin $limit
+    }
+  }
+  close $input
+  file delete $report
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0]
+  set split 0
+  foreach {pin limit} $drivers {
+    set driver [get_pins $pin]
+    set net [get_nets -of_objects $driver]
+    if {[llength $net] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} { continue }
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      lappend loads [list $load {*}[eco_pin_location [sta::sta_to_db_pin $load]]]
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {([llength $loads] + $limit - 2) / ($limit - 1)}]
+    if {$groups < 2} { continue }
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      if {[llength $members] < 2} { continue }
+      set x 0
+      set y 0
+      foreach member $members {
+        set x [expr {$x + [lindex $member 1]}]
+        set y [expr {$y + [lindex $member 2]}]
+      }
+      # at the load nearest the centre, which has room close by, unlike a
+      # centre that can fall on a macro
+      set count [llength $members]
+      set centre [list [expr {$x / $count}] [expr {$y / $count}]]
+      lassign [eco_nearest $members $centre] x y
+      set name "eco_fanout_$::eco_fanout_buffers"
+      insert_buffer -buffer_cell $buffer_cell -load_pins [lmap member $members { lindex $member 0 }] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr ::eco_fanout_buffers
+    }
+    incr split
+  }
+  puts "ECO $label: [expr {[llength $drivers] / 2}] drivers over the fanout limit, $split split"
+}

@@ -1,23 +1,60 @@
-set eco_input $::env(ECO_SOURCE)/5_route.odb
+set eco_input $::env(OBJECTS_DIR)/eco_base.odb
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 
+read_base
 read_corners base
+puts "ECO func: [estimate_touched_nets] nets changed since the base database, estimated"
 read_mode func
 eco_report "before func repair, func"
 
 # FUNCTIONAL REPAIR
+# Every step is legalised at once (eco_legalise) and timed again on the legal
+# places, with the nets it touched estimated from their Steiner trees.
 remove_fillers
 hold_resizer_to_steiner_trees
+
+# Electrical: slew, capacitance and fanout, then the clock leaves and the
+# drivers that repair_design leaves over their limits
 repair_design_helper
 size_clock_leaf_drivers "func"
 size_slew_drivers "func"
-# The repairs time their own nets on Steiner trees, and routing makes them
-# longer, so setup is repaired to a margin (ECO_SETUP_MARGIN, flow.mk) rather
-# than to zero: run 18's repair stopped at 0.000 ns.
+eco_split_fanout "func"
+eco_legalise "func, after electrical repair"
+eco_report "after electrical repair, func"
+
+# Setup. The repairs time their own nets on Steiner trees, and routing makes
+# them longer, so setup is repaired to a margin (ECO_SETUP_MARGIN, flow.mk)
+# rather than to zero: run 18's repair stopped at 0.000 ns. Sizing, pin
+# swaps and cloning go first; buffering only for what they leave, and any
+# series of new rebuffer cells that it strings is taken out again and the
+# path repaired without buffering.
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
+repair_timing_helper -setup -skip_buffering
+eco_legalise "func, after setup repair without buffering"
+eco_report "after setup repair without buffering, func"
 repair_timing_helper -setup
+if {[eco_rebuffer_chains "func"] > 0} {
+  repair_timing_helper -setup -skip_buffering
+}
+eco_legalise "func, after setup repair"
+eco_report "after setup repair, func"
+eco_worst_path "func, after setup repair"
+
+# Hold
 repair_timing_helper -hold
-size_slew_drivers "func, after timing repair"
+eco_legalise "func, after hold repair"
+eco_report "after hold repair, func"
+
+# The legal places lengthen some nets: electrical and clock leaves again,
+# then setup once more without buffering
+size_clock_leaf_drivers "func, after legalisation"
+size_slew_drivers "func, after legalisation"
+eco_split_fanout "func, after legalisation"
+eco_legalise "func, after the second electrical repair"
+repair_timing_helper -setup -skip_buffering
+eco_legalise "func, final"
 eco_report "after func repair, func"
+eco_worst_path "func, final"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow
 
 write_db $::env(OBJECTS_DIR)/eco_func.odb

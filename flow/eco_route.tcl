@@ -3,52 +3,9 @@ source $::env(FLOW_SCRIPTS)/eco_common.tcl
 read_base
 
 # CLOCK NETS OVER THE FANOUT LIMIT
-# repair_design leaves clock nets alone, and the tree builder left the root of
-# jtag_tck with 16 loads against the Liberty limit of 8. The loads of such a
-# net are split by location into groups of at most 8, each behind a new
-# sg13g2_buf_8, so that every sink gains the same one stage. The buffers are
-# made in the database: insert_buffer stopped with a floating-point exception
-# in the legaliser here (Opendp::pointOffMacro).
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-set split_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} { continue }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  if {[llength $loads] <= 8} { continue }
-  set groups [expr {([llength $loads] + 7) / 8}]
-  if {$groups > 8} {
-    utl::error FLW 970 "Clock net [$net getName] has [llength $loads] loads, too many to split in one stage"
-  }
-  set ordered [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-  }}} $loads]
-  set size [expr {([llength $ordered] + $groups - 1) / $groups}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set name "eco_clock_split_${split_nets}_$group"
-    set buffer [odb::dbInst_create $block $clock_buffer $name]
-    set group_net [odb::dbNet_create $block "${name}_net"]
-    $group_net setSigType CLOCK
-    set x 0
-    set y 0
-    foreach iterm $members {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
-      $iterm disconnect
-      $iterm connect $group_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $group_net
-    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
-  }
-  incr split_nets
-  puts "ECO clock net [$net getName]: [llength $loads] loads split into $groups groups"
-}
+# Split in the functional session (eco_split_clock_nets, eco_common.tcl);
+# called again here, where it finds none, in case a later session made one.
+eco_split_clock_nets eco_clock_split_route
 global_connect
 
 # ROUTING LAYERS

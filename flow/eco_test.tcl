@@ -16,7 +16,7 @@ suppress_message STA 1650
 read_corners base
 unsuppress_message STA 1648
 unsuppress_message STA 1650
-set estimated [estimate_changed_nets]
+set estimated [estimate_touched_nets]
 puts "ECO $mode: $estimated nets changed since the base database, estimated"
 read_mode $mode
 eco_report "before $mode hold repair, $mode"
@@ -30,11 +30,16 @@ eco_report "before $mode hold repair, $mode"
 # routing.
 hold_resizer_to_steiner_trees
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+if {[eco_rebuffer_chains $mode] > 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -verbose
+}
+eco_legalise "$mode, after setup repair"
 eco_report "after $mode setup repair, $mode"
 
 # HOLD REPAIR
 # Setup in this mode is kept by the resizer.
 repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+eco_legalise "$mode, after hold repair"
 eco_report "after $mode hold repair, $mode"
 
 # DELAY CELLS AT ENDPOINTS
@@ -54,7 +59,7 @@ for {set round 0} {$round < 3} {incr round} {
     insert_buffer -buffer_cell $delay_cell -load_pins $endpoint -buffer_name $name -net_name ${name}_net
     incr added
   }
-  estimate_changed_nets
+  eco_legalise "$mode, after delay cells"
 }
 puts "ECO $mode: $added delay cells at endpoints"
 eco_report "after $mode delay cells, $mode"
