@@ -112,5 +112,15 @@ ci-flow: place early check-targets
 ci: ci-function ci-flow
 
 # FULL SIGN-OFF
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+# The flow to GDS with the ECO, the hand-off views, the whole sign-off run
+# and the project's own checks on the final database. Every step runs, and
+# the target fails if any of them failed.
+OWN_CHECKS = check-targets scan-shift reset-xcheck bist-netlist clock-check grid-check views-check
+
+signoff: gds views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	exit $$status

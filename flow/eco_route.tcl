@@ -19,7 +19,7 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 source $::env(FLOW_SCRIPTS)/macro_layers.tcl
 
 # SUPPLY GRID ADDITIONS
-# Two additions to the grid (grid_bars.tcl): the edge jumpers of the straps
+# Additions to the grid (grid_bars.tcl, grid_rails.tcl): the edge jumpers of the straps
 # over the north macro row, which pdn_edges.tcl missed, and Metal5 bars
 # across the core for the east-west current, VDD and VSS each every
 # ECO_BAR_PITCH um, half a pitch apart. Signal nets with shapes or vias on
@@ -36,6 +36,12 @@ foreach bar [concat [add_grid_bars VDD [expr {$bar_pitch / 2.0}] $bar_pitch $bar
     [add_grid_bars VSS $bar_pitch $bar_pitch $bar_width]] {
   lappend grid_boxes [list $metal5 {*}$bar]
 }
+
+# The floorplan joined a strap that spans the core to the north bars only,
+# so the south bars fed the core through the straps cut by the inner rows
+# alone (grid_rails.tcl)
+source $::env(FLOW_SCRIPTS)/grid_rails.tcl
+set grid_boxes [concat $grid_boxes [add_strap_end_joins]]
 
 proc nets_near_boxes { block boxes margin } {
   set found {}

@@ -80,7 +80,7 @@ ECO_ORFS = ECO_SOURCE=$(FLOW_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_PLAN=$(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/base/floorplan_plan.tcl $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
-ECO_SOURCES = $(sort $(wildcard flow/eco*.tcl)) flow/grid_bars.tcl flow/macro_layers.tcl flow/supply_connect.tcl \
+ECO_SOURCES = $(sort $(wildcard flow/eco*.tcl)) flow/grid_bars.tcl flow/grid_rails.tcl flow/macro_layers.tcl flow/supply_connect.tcl \
 	$(wildcard constraints/*.sdc) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
