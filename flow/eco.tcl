@@ -8,16 +8,6 @@
 set eco_input $::env(ECO_SOURCE)/5_route.odb
 source $::env(FLOW_SCRIPTS)/eco_common.tcl
 
-# CLOCK NETS OVER THE FANOUT LIMIT
-# Split here, ahead of the repairs, so that they time the new stage. The
-# timer's parasitics estimator stops the next repair (EST-0104) after nets
-# are made in the database within its session, so the repair sessions read
-# the database written here; its new nets have no wires and are estimated
-# there.
-eco_split_clock_nets eco_clock_split
-global_connect
-write_db $::env(OBJECTS_DIR)/eco_base.odb
-
 # BASE EXTRACTION
 # The extractor rewrites every wire of the database in its own order, and the
 # detailed router then reads wires of untouched nets as diagonals (DRT-1010).
@@ -29,3 +19,14 @@ read_mode func
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 eco_report "before, func"
+
+# CLOCK NETS TO SPLIT
+# The timer's parasitics estimator stops the next repair (EST-0104) after
+# nets are made in the database in its session, and a database written after
+# the extraction cannot be routed. So this session lists the slow clock
+# leaves, and eco_split.tcl splits them with the nets over the fanout limit.
+set output [open $::env(OBJECTS_DIR)/eco_slow_clock_leaves.txt w]
+foreach net [eco_slow_clock_leaves] {
+  puts $output $net
+}
+close $output

@@ -527,13 +527,15 @@ proc eco_pin_location { iterm } {
   return [list $x $y]
 }
 
-proc eco_split_clock_nets { prefix } {
+# Nets named in slow_nets are split in two even under the fanout limit.
+proc eco_split_clock_nets { prefix {slow_nets {}} } {
   set block [ord::get_db_block]
   set stage_buffer [[ord::get_db] findMaster sg13g2_buf_8]
   set limit 8
   set split_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} { continue }
+    set slow [expr {[$net getName] in $slow_nets}]
     set loads {}
     set driver ""
     foreach iterm [$net getITerms] {
@@ -543,8 +545,8 @@ proc eco_split_clock_nets { prefix } {
         set driver $iterm
       }
     }
-    if {[llength $loads] <= $limit || $driver eq ""} { continue }
-    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    if {$driver eq "" || [llength $loads] < 2 || ([llength $loads] <= $limit && !$slow)} { continue }
+    set groups [expr {max(2, ([llength $loads] + $limit - 1) / $limit)}]
 
     # along the wider side of the loads' box
     set xs [lmap load $loads { lindex $load 1 }]
@@ -598,7 +600,7 @@ proc eco_split_clock_nets { prefix } {
       $buffer setPlacementStatus PLACED
     }
     incr split_nets
-    puts "ECO clock net [$net getName]: [llength $loads] loads split into $groups groups,\
+    puts "ECO clock net [$net getName]: [llength $loads] loads[expr {$slow ? ", slow," : ""}] split into $groups groups,\
  [expr {$clone ? "driver [$driver_inst getName] cloned" : "behind new buffers"}]"
   }
   return $split_nets
@@ -676,4 +678,27 @@ proc eco_split_fanout { label } {
     incr split
   }
   puts "ECO $label: [expr {[llength $drivers] / 2}] drivers over the fanout limit, $split split"
+}
+
+# CLOCK LEAVES OVER THE SLEW THRESHOLD
+# Leaf nets with a clock pin over ECO_CLOCK_SLEW whose driver is already
+# sg13g2_buf_8 or larger, to be split by eco_split_clock_nets. Run 18's ECO
+# only enlarged leaf drivers, and 17 pins stayed over on leaves that had
+# reached sg13g2_buf_16.
+proc eco_slow_clock_leaves {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_CLOCK_SLEW)} { continue }
+    set inst [eco_driver_of $block [get_full_name $pin]]
+    if {$inst eq "" || ![regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> drive]
+        || $drive < 8} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { dict set nets [[$iterm getNet] getName] 1 }
+    }
+  }
+  return [dict keys $nets]
 }

@@ -90,6 +90,7 @@ eco: route
 	if [ "$$sum" != "`cat $(ECO_RESULTS)/eco.sources 2>/dev/null`" ]; then \
 		rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco.sources $(ECO_OBJECTS)/eco_*; \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_base || exit 1; \
+		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_split.tcl RUN_LOG_NAME_STEM=5_4_eco_split || exit 1; \
 		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_4_eco_func || exit 1; \
 		for mode in capture shift; do \
 			ECO_MODE=$$mode $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_test.tcl \
@@ -99,7 +100,7 @@ eco: route
 		test -f $(ECO_RESULTS)/5_route.odb || { echo "ECO wrote no 5_route.odb, see 5_4_eco_route.log"; exit 1; }; \
 		$(ECO_ORFS) $(FINISH_STEPS) || exit 1; \
 		echo $$sum > $(ECO_RESULTS)/eco.sources; fi
-	cd $(ECO_LOGS) && grep '^ECO' 5_4_eco_base.log 5_4_eco_func.log 5_4_eco_capture.log 5_4_eco_shift.log 5_4_eco_route.log
+	cd $(ECO_LOGS) && grep '^ECO' 5_4_eco_base.log 5_4_eco_split.log 5_4_eco_func.log 5_4_eco_capture.log 5_4_eco_shift.log 5_4_eco_route.log
 
 gds: eco
 

@@ -1,0 +1,14 @@
+set eco_input $::env(ECO_SOURCE)/5_route.odb
+source $::env(FLOW_SCRIPTS)/eco_common.tcl
+
+# CLOCK NETS OVER THE FANOUT LIMIT OR THE SLEW THRESHOLD
+# Split ahead of the repairs, so that they time the result. The repair
+# sessions read the database written here; its new nets have no wires and are
+# estimated there.
+set input [open $::env(OBJECTS_DIR)/eco_slow_clock_leaves.txt]
+set slow_nets [split [string trim [read $input]] "\n"]
+close $input
+puts "ECO split: [llength $slow_nets] slow clock leaves listed"
+eco_split_clock_nets eco_clock_split $slow_nets
+global_connect
+write_db $::env(OBJECTS_DIR)/eco_base.odb
