@@ -64,7 +64,7 @@ CLOCK_ARGS ?=
 # instance power table from sign-off's power check; without it, the
 # workload's measured power spread by OpenSTA's default activity.
 GRID_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb))
-GRID_POWER ?= $(wildcard $(SIGNOFF_OUT)/boonville_shp/power/instances.tsv)
+GRID_POWER ?= $(wildcard $(SIGNOFF_OUT)/whole/boonville_shp/power/instances.tsv)
 WORKLOAD_MW ?= 111.8
 # The load is 1.25 times the larger of the workload and the BIST window; the
 # window's power is the netlist BIST's (bist-netlist --activity, run 17).
@@ -119,7 +119,7 @@ OWN_CHECKS = check-targets scan-shift reset-xcheck bist-netlist clock-check grid
 
 signoff: gds views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/whole || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \

@@ -10,5 +10,15 @@ set slow_nets [split [string trim [read $input]] "\n"]
 close $input
 puts "ECO split: [llength $slow_nets] slow clock leaves listed"
 eco_split_clock_nets eco_clock_split $slow_nets
+
+# Fillers go before global_connect joins their supply pins: the repairs
+# stopped (EST-0104) when a later session removed fillers with connected
+# supply pins.
+remove_fillers
 global_connect
 write_db $::env(OBJECTS_DIR)/eco_base.odb
+
+# EXTRACTION OF THE SPLIT DATABASE
+# The base extraction names the loads that moved to the new nets on their
+# old nets, so the split database is extracted again, after it is written.
+extract_corners base
