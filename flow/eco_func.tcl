@@ -46,12 +46,15 @@ eco_legalise "func, after hold repair"
 eco_report "after hold repair, func"
 
 # The legal places lengthen some nets: electrical and clock leaves again,
-# then setup once more without buffering
+# then setup once more, by sizing alone. Buffer removal would take out the
+# slew buffers again (a first try left an sg13g2_xnor2_1 driving 0.19 pF at
+# 2.42 ns, -0.22 ns).
 size_clock_leaf_drivers "func, after legalisation"
 size_slew_drivers "func, after legalisation"
 eco_split_fanout "func, after legalisation"
 eco_legalise "func, after the second electrical repair"
-repair_timing_helper -setup -skip_buffering
+repair_timing_helper -setup -skip_buffering -skip_buffer_removal
+size_slew_drivers "func, final"
 eco_legalise "func, final"
 eco_report "after func repair, func"
 eco_worst_path "func, final"
