@@ -64,4 +64,12 @@ for {set round 0} {$round < 3} {incr round} {
 puts "ECO $mode: $added delay cells at endpoints"
 eco_report "after $mode delay cells, $mode"
 
+# SLEW
+# The test modes time the reset bypass and the scan paths that the
+# functional mode holds constant (run 21: 24 slew pins in capture where func
+# left one).
+size_slew_drivers $mode
+eco_legalise "$mode, after driver sizing"
+eco_report "after $mode driver sizing, $mode"
+
 write_db $::env(OBJECTS_DIR)/eco_$mode.odb
