@@ -286,7 +286,7 @@ proc size_slew_drivers { label } {
   set block [ord::get_db_block]
   for {set round 1} {$round <= 5} {incr round} {
     set drivers [dict create]
-    foreach pin [eco_violating_pins slow] {
+    foreach pin [lsort -unique [concat [eco_violating_pins slow] [eco_violating_pins fast]]] {
       set inst [eco_driver_of $block $pin]
       if {$inst ne ""} { dict set drivers [$inst getName] $inst }
     }
@@ -701,4 +701,42 @@ proc eco_slow_clock_leaves {} {
     }
   }
   return [dict keys $nets]
+}
+
+# SLOW STAGES ON FAILING PATHS
+# A long net under the slew limit (2.5 ns) can still cost a failing path most
+# of a cycle: run 21's first ECO left an sg13g2_xnor2_1 driving 0.19 pF at
+# 2.42 ns (1.87 ns of delay, -0.22 ns), since the buffering that setup repair
+# tried there was a series of rebuffer cells. On the worst paths, each driver
+# of a stage slower than the threshold is swapped for a larger cell or, where
+# its family has none, given a buffer.
+proc size_slow_stages { label threshold } {
+  set block [ord::get_db_block]
+  set report $::env(OBJECTS_DIR)/eco_slow_stages.rpt
+  report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN) -fields {slew} -format full > $report
+  set input [open $report]
+  set drivers [dict create]
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+/\S+)\s+\(\S+\)} $line -> slew pin]
+        && $slew > $threshold} {
+      set inst [eco_driver_of $block $pin]
+      if {$inst ne "" && ![$inst isDoNotTouch]} {
+        dict set drivers [$inst getName] $inst
+      }
+    }
+  }
+  close $input
+  file delete $report
+  set swapped 0
+  set buffered 0
+  dict for {name inst} $drivers {
+    if {[eco_larger_master [$inst getMaster]] ne ""} {
+      incr swapped [eco_upsize [list $inst]]
+    } elseif {![string match eco_slew_* $name]} {
+      incr buffered [eco_buffer_driver $inst]
+    }
+  }
+  puts "ECO $label: [dict size $drivers] drivers of stages over $threshold ns on failing paths,\
+ $swapped swapped for a larger cell, $buffered given a buffer"
 }

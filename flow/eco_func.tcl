@@ -36,6 +36,7 @@ repair_timing_helper -setup
 if {[eco_rebuffer_chains "func"] > 0} {
   repair_timing_helper -setup -skip_buffering
 }
+size_slow_stages "func, after setup repair" 1.0
 eco_legalise "func, after setup repair"
 eco_report "after setup repair, func"
 eco_worst_path "func, after setup repair"
@@ -53,7 +54,10 @@ size_clock_leaf_drivers "func, after legalisation"
 size_slew_drivers "func, after legalisation"
 eco_split_fanout "func, after legalisation"
 eco_legalise "func, after the second electrical repair"
+size_slow_stages "func, after legalisation" 1.0
+eco_legalise "func, after slow stages"
 repair_timing_helper -setup -skip_buffering -skip_buffer_removal
+size_slow_stages "func, final" 1.0
 size_slew_drivers "func, final"
 eco_legalise "func, final"
 eco_report "after func repair, func"
