@@ -574,7 +574,11 @@ proc eco_split_clock_nets { prefix {slow_nets {}} } {
     set first [expr {$clone ? 1 : 0}]
     for {set group $first} {$group < $groups} {incr group} {
       set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      # a later ECO round finds the names of an earlier one taken
       set name "${prefix}_${split_nets}_$group"
+      for {set round 2} {[$block findInst $name] ne "NULL"} {incr round} {
+        set name "${prefix}_${split_nets}_${group}_$round"
+      }
       set master [expr {$clone ? [$driver_inst getMaster] : $stage_buffer}]
       set buffer [odb::dbInst_create $block $master $name]
       set group_net [odb::dbNet_create $block "${name}_net"]

@@ -58,15 +58,18 @@ route: cts
 	$(ORFS) route
 
 # ECO
-# The ECO repairs the routed database (slew, capacitance, setup, hold) in a
-# variant of its own, in OpenROAD sessions chained through files in that
-# variant's objects folder, and the flow's finishing steps (density fill,
-# final report and extraction, GDS) run on that variant. It is redone when
-# its scripts, the mode constraints or the routed database change in content.
+# The ECO repairs the routed database (slew, capacitance, setup, hold) in
+# OpenROAD sessions chained through files in a variant's objects folder, and
+# routes the changes incrementally. The incremental route detours in the
+# crowded channels, so a second round repairs the first round's routed and
+# extracted database in the same way, with far fewer changes. The flow's
+# finishing steps (density fill, final report and extraction, GDS) run on the
+# last round's variant. The ECO is redone when its scripts, the mode
+# constraints or the routed database change in content.
 ECO_VARIANT = eco
+ECO_ROUNDS = eco_1 $(ECO_VARIANT)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
-ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
 # Setup margin of the ECO's repairs, for the nets that routing makes longer
 # than their Steiner estimate. It is part of the ECO's content hash.
 ECO_SETUP_MARGIN = 0.1
@@ -75,32 +78,38 @@ ECO_CLOCK_SLEW = 0.17
 # Metal5 supply bars added by the ECO (grid_bars.tcl): pitch per net and width, um
 ECO_BAR_PITCH = 100
 ECO_BAR_WIDTH = 4
-ECO_ORFS = ECO_SOURCE=$(FLOW_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+ECO_ORFS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_BAR_PITCH=$(ECO_BAR_PITCH) ECO_BAR_WIDTH=$(ECO_BAR_WIDTH) \
 	ECO_PLAN=$(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/base/floorplan_plan.tcl $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES)
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 ECO_SOURCES = $(sort $(wildcard flow/eco*.tcl)) flow/grid_bars.tcl flow/grid_rails.tcl flow/macro_layers.tcl flow/supply_connect.tcl \
 	$(wildcard constraints/*.sdc) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 eco: route
 	mkdir -p $(ECO_RESULTS)
-	sum=`{ cat $(ECO_SOURCES); echo $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_BAR_PITCH) $(ECO_BAR_WIDTH); } | sha1sum | cut -c1-40`; \
+	sum=`{ cat $(ECO_SOURCES); echo $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_BAR_PITCH) $(ECO_BAR_WIDTH); } | sha1sum | cut -c1-40`; \
 	if [ "$$sum" != "`cat $(ECO_RESULTS)/eco.sources 2>/dev/null`" ]; then \
-		rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco.sources $(ECO_OBJECTS)/eco_*; \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_base || exit 1; \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_split.tcl RUN_LOG_NAME_STEM=5_4_eco_split || exit 1; \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_func.tcl RUN_LOG_NAME_STEM=5_4_eco_func || exit 1; \
-		for mode in capture shift; do \
-			ECO_MODE=$$mode $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_test.tcl \
-				RUN_LOG_NAME_STEM=5_4_eco_$$mode || exit 1; \
+		rm -f $(ECO_RESULTS)/eco.sources; \
+		source=$(FLOW_RESULTS); \
+		for variant in $(ECO_ROUNDS); do \
+			results=$(FLOW_WORK)/results/ihp-sg13g2/boonville_shp/$$variant; \
+			rm -f $$results/5_route.* $$results/6_* $(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/$$variant/eco_*; \
+			for session in base split func capture shift route; do \
+				script=eco_$$session.tcl; mode=; \
+				case $$session in base) script=eco.tcl;; capture|shift) script=eco_test.tcl; mode=$$session;; esac; \
+				env ECO_SOURCE=$$source ECO_MODE=$$mode $(ECO_ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/$$script \
+					RUN_LOG_NAME_STEM=5_4_eco_$$session || exit 1; \
+			done; \
+			test -f $$results/5_route.odb || { echo "ECO wrote no 5_route.odb in $$variant"; exit 1; }; \
+			source=$$results; \
 		done; \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route || exit 1; \
-		test -f $(ECO_RESULTS)/5_route.odb || { echo "ECO wrote no 5_route.odb, see 5_4_eco_route.log"; exit 1; }; \
-		$(ECO_ORFS) $(FINISH_STEPS) || exit 1; \
+		env ECO_SOURCE=$$source $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(FINISH_STEPS) || exit 1; \
 		echo $$sum > $(ECO_RESULTS)/eco.sources; fi
-	cd $(ECO_LOGS) && grep '^ECO' 5_4_eco_base.log 5_4_eco_split.log 5_4_eco_func.log 5_4_eco_capture.log 5_4_eco_shift.log 5_4_eco_route.log
+	for variant in $(ECO_ROUNDS); do \
+		(cd $(FLOW_WORK)/logs/ihp-sg13g2/boonville_shp/$$variant && grep -H '^ECO' 5_4_eco_base.log 5_4_eco_split.log \
+			5_4_eco_func.log 5_4_eco_capture.log 5_4_eco_shift.log 5_4_eco_route.log); \
+	done
 
 gds: eco
 
