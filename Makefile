@@ -64,7 +64,7 @@ CLOCK_ARGS ?=
 # instance power table from sign-off's power check; without it, the
 # workload's measured power spread by OpenSTA's default activity.
 GRID_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb))
-GRID_POWER ?= $(wildcard $(SIGNOFF_OUT)/whole/boonville_shp/power/instances.tsv)
+GRID_POWER ?= $(wildcard $(SIGNOFF_OUT)/whole/power/instances.tsv)
 WORKLOAD_MW ?= 111.8
 # The load is 1.25 times the larger of the workload and the BIST window; the
 # window's power is the netlist BIST's (bist-netlist --activity, run 17).
