@@ -951,7 +951,13 @@ Checks without an entry
   antenna-strict``, which has not been made on run 17. It was seen to fail on
   a one-marker database and on a missing file, as listed under Antenna, strict
   deck, but not by a fault entry.
-- The view read-back check has no entry yet.
+- The view read-back check (``make views-check``) has no entry. It was seen to
+  fail on two damaged copies of run 21e's views: with the fast Liberty model
+  deleted it printed ``VIEWS liberty: FAIL, ... boonville_shp_fast_1p32V_m40C.lib
+  is missing`` and exited 1, and with ``s_axis_tdata[0]`` moved 50 um into the
+  LEF outline it printed ``VIEWS lef pins: FAIL, s_axis_tdata[0] (50.0, 432.92,
+  50.72, 433.12) is not on the west edge`` and exited 1. The same check passed
+  on the views as built.
 
 On a routed database, check-targets once could not evaluate ``keep-out
 clear``, since this OpenROAD's Python has no ``odb.dbWireShapeItr``. It now

@@ -98,3 +98,17 @@ fill.
 |     |          | with 0 violations,    |        |         |         |          |     |           |                                  |
 |     |          | ECO started           |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 21  | 021a0a8  | run 20's flow from an | -0.259 | -4.32   | -0.410  | 102      | 0   | 934,626   | Run 21 and the ECO in two rounds |
+|     |          | empty build folder, 8 |        |         |         |          |     |           |                                  |
+|     |          | threads: placed,      |        |         |         |          |     |           |                                  |
+|     |          | tree, routed with 0   |        |         |         |          |     |           |                                  |
+|     |          | violations in 1 h 45  |        |         |         |          |     |           |                                  |
+|     |          | min                   |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 21e | 322e931  | ECO on run 21 in two  | -1.641 | -38.5   | -0.063  |          | 0   |           | Run 21 and the ECO in two rounds |
+|     |          | rounds (repair,       |        |         |         |          |     |           |                                  |
+|     |          | legalised in session; |        |         |         |          |     |           |                                  |
+|     |          | incremental route),   |        |         |         |          |     |           |                                  |
+|     |          | GDS, views, whole     |        |         |         |          |     |           |                                  |
+|     |          | sign-off              |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
