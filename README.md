@@ -11,52 +11,49 @@ tested through an IEEE 1149.1 TAP, memory BIST and full scan.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run 18 after the ECO: macros by instance, standard cells as a
+The picture is run 21 after the ECO: macros by instance, standard cells as a
 density shade, the TopMetal1 supply grid (the Metal5 bars are not drawn), the
 pin edges by interface and the keep-out at the south-west corner. It is drawn
 by scripts/layout_picture.py from the ECO variant's final DEF.
 
-**The block is not signed off.** Run 18 (flow of commit 3f66fe1, the gapped
-inner rows) is placed, given its tree and routed with no router violation, and
-the ECO stage (scripts of commit 306aa78) has run on it end to end: repair,
-grid additions, incremental route with no router violation and no antenna
-net, fill and GDS. The whole `signoff run` on the ECO database is recorded
-in runs/signoff.csv and the run record of the ECO (runs/012): SIGNOFF OPEN,
-27 checks passing (DRC with the kit deck and no waiver, LVS, routing, antenna,
-IR drop at 1.30% VDD and 1.32% VSS, and the rest); slack, clocks and
-electrical open, each in signoff/pending. The ECO's own timing after routing reads func setup
--2.52 ns: its functional setup repair strung 21 `rebuffer` cells on one gain
-unit path, which legalisation spread out; that, and the slew pins it leaves,
-are the next fix. IR drop, which failed before the ECO (VDD 2.41%), is
-traced to straps over the north macro row that had no jumpers to the edge
-bar; the ECO adds them and Metal5 bars across the core.
+**The block is not signed off.** Run 21 (flow of commit 021a0a8) is placed,
+given its tree and routed with no router violation in 1 h 45 min, and the ECO
+stage (scripts of commit 322e931) has repaired it in two rounds, each routed
+incrementally with no router violation and no antenna net, then filled and
+streamed. The whole `signoff run` on that database (@WHOLE@) is recorded in
+runs/signoff.csv and runs/013: SIGNOFF OPEN, @PASSED@ checks passing, with
+slack, clocks and electrical open, each in signoff/pending. Functional setup
+misses by 1.641 ns. The ECO's repair sessions end within 0.24 ns of closure,
+and each incremental route takes 1.4 to 1.8 ns away again by detouring the
+rerouted nets through the crowded channels between the macro rows (runs/013).
+The hand-off views are built and read back from this database.
 
 ## Targets
 
-Figures are from run 18 and its ECO (run 18e in the run table, whole sign-off in runs/signoff.csv) unless the run column says otherwise.
+Figures are from run 21 and its ECO (run 21e in the run table, whole sign-off in runs/signoff.csv) unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.147 ns; sign-off after the ECO: func setup -2.52 ns, one path through 21 rebuffer cells that the ECO's setup repair made (before the ECO: -2.75 ns); capture and shift setup +0.315 ns (recovery from `rst_n` met) | 18e |
-| Hold | no violation after repair | sign-off after the ECO: -0.173 ns slow, -0.214 ns fast in every mode (before the ECO: func -0.197 ns, capture and shift -0.715 ns) | 18e |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.259 ns; sign-off after the ECO: func setup -1.641 ns on 101 endpoints (before the ECO: -2.80 ns, the ECO's own extraction); capture and shift recovery from `rst_n` -0.261 ns | 21e |
+| Hold | no violation after repair | sign-off after the ECO: -0.063 ns at the fast corner on 14 SRAM address and data pins in every mode; the slow corner passes | 21e |
 | Throughput | 2,048 cycles a tile | 2,048 (`FIGURE tile_cycles` of `test=workload`) | bench |
-| Function | bench passes, 90% coverage, mutant bars | sign-off's bench, coverage and mutants pass; both mutant survivors argued equivalent in the verification plan | 18 |
-| Netlist | equal to the RTL | sign-off's size, structure, crossings and equiv pass on the routed netlist | 18 |
-| Size | about 32,000 cells | 50,535 placed cells without buffers, 90,050 synthesised cells with ABC's buffers | 18 |
-| Outline | twice as wide as tall, 52% utilisation | core 2,993 x 1,501 um, die 3,243 x 1,622 um, derived at RTL freeze; 50.8% placed | 18 |
-| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire on the routed database; blockage on every layer (`make check-targets`) | 18 |
-| Pin edges | stream in west, out east, ring and TAP north | as specified (`make check-targets`) | 18 |
-| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 | 18 |
-| Scan | 8 balanced chains, full scan | 8 chains of 868 flops (`make check-targets`); shift through every chain passed on the ECO netlist (`make scan-shift`) | 18e |
-| Memory BIST | through the TAP on the netlist | passed on the ECO netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 18e |
-| Reset | no control output unknown after reset | passed on the ECO netlist (`make reset-xcheck`) | 18e |
-| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 295 ps and 1.697 ns at the slow corner, extracted (`make clock-check` on the ECO database) | 18e |
-| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,406 trunk segments at minimum width on the ECO database; the rule applied after routing (attempt 3) left 209 narrow segments and 38 router violations | 18e |
-| Routing | no violation | base route with no violation at the router's own iteration limit; the ECO's incremental route with no violation and no antenna net; sign-off's routing, antenna and LVS pass after the ECO | 18e |
-| Global routing | no overflow | 68 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 18 |
-| Power | about 76 mW expected (plan) | 111.8 mW on the workload, typical corner, extracted (sign-off's power; the plan is corrected) | 17 |
-| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes after the ECO: VDD 1.30%, VSS 1.32% against 1.6% at the workload (2.41% on VDD before); `make grid-check` at 1.25 x 113.8 mW: 1.633% VDD, 1.642% VSS | 18e |
-| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails at 155.4% of the derated limit (fail; 195.8% on run 17); Metal5 51.2%, every other layer and via under 34% | 18e |
+| Function | bench passes, 90% coverage, mutant bars | sign-off's bench, coverage and mutants pass; both mutant survivors argued equivalent in the verification plan | 21e |
+| Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv and gatesim pass on the final netlist | 21e |
+| Size | about 32,000 cells | 50,535 placed cells without buffers, 90,034 synthesised cells with ABC's buffers | 21 |
+| Outline | twice as wide as tall, 52% utilisation | core 2,993 x 1,501 um, die 3,243 x 1,622 um, derived at RTL freeze; 50.8% placed | 21 |
+| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire on the final database; blockage on every layer (`make check-targets`) | 21e |
+| Pin edges | stream in west, out east, ring and TAP north | as specified (`make check-targets`, and the LEF view by `make views-check`) | 21e |
+| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 | 21e |
+| Scan | 8 balanced chains, full scan | 8 chains of 868 flops (`make check-targets`); shift through every chain passed on the final netlist (`make scan-shift`) | 21e |
+| Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 21e |
+| Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 21e |
+| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 298 ps and 1.697 ns at the slow corner, extracted (`make clock-check`); sign-off's clock slew at the typical corner 219.4 ps at 3 pins against 150 ps | 21e |
+| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,856 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations | 21e |
+| Routing | no violation | base route with no violation at the router's own iteration limit; both ECO routes with no violation and no antenna net; @ROUTING@ | 21e |
+| Global routing | no overflow | 102 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 21 |
+| Power | about 76 mW expected (plan) | @POWER@ | 21e |
+| IR drop | under 2% at 1.25 times peak power | @IR@ | 21e |
+| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | @EM@ | 21e |
 | BIST power (DR-8) | below the workload's | 112.2 mW in half 0's March window against 111.8 mW (ratio 1.004); the grid check is sized on the larger | 17 |
 
 Run numbers refer to the run table in runs/. This is a flat block, so flat
@@ -98,43 +95,43 @@ NumPy, all as installed on the build machine, and the IHP SG13G2 PDK in
 | `make scan-shift`, `make bist-netlist`, `make reset-xcheck` | netlist simulations (`NETLIST=`) |
 | `make clock-check`, `make grid-check` | skew, insertion and trunk widths; drop and electromigration |
 | `make antenna-strict` | the kit's antenna deck with diodes counted per layer, on the final GDS |
-| `make signoff` | the whole flow to GDS and the whole sign-off run |
+| `make signoff` | the whole flow to GDS with the ECO, the views, the whole sign-off run (into build/signoff/whole) and the own checks |
 
 Test command (what CI runs): `make ci`.
 
 ## Open items
 
 Each failing item of the whole sign-off run on the ECO database is in
-signoff/pending with its figure. By class:
+signoff/pending with its figure, and each failing own check under a key of
+its own. By class:
 
-- Timing: func setup -2.52 ns on one gain unit path through a chain of 21
-  `rebuffer` cells that the ECO's functional setup repair made and
-  legalisation spread out; hold -0.173 ns (slow) and -0.214 ns (fast) in every
-  mode. The next ECO pass removes such chains after the setup repair and
-  legalises inside the repair session.
-- Electrical: 127 slew pins at the slow corner (worst 4.57 ns at `wire9498/A`),
-  17 capacitance pins and 8 fanout pins (worst `fanout11729`, 15 loads against
-  8) after routing; the ECO's repair session itself ended with none, on
-  Steiner estimates shorter than the routes.
-- Clock slew at the typical corner: 721.7 ps at `macro_bist_en[7]`'s clock pin,
-  35 pins over 150 ps, worse than before the ECO (305.6 ps): the ECO enlarged
-  16 leaf buffers and rerouted clock nets near the new bars, and this was not
-  judged before routing.
+- Timing: func setup -1.641 ns at the slow corner on 101 endpoints, hold
+  -0.063 ns at the fast corner on 14 SRAM pins, and recovery from `rst_n`
+  -0.261 ns in capture and shift. The repair sessions end near closure on
+  Steiner estimates of the nets they touch, and the incremental route of
+  those nets then detours them (one net from 889 to 1,429 um with the same
+  pins). A second round repaired the first's routed database and met the
+  same effect, so the rounds do not converge. The next attempt is to route
+  the touched nets with more room, or to route the repaired database in full,
+  and to judge it at global route with parasitics from the guides.
+- Electrical: 2 slew pins at SRAM inputs (worst 0.621 ns against the macro's
+  0.595 ns) and 1 capacitance pin (349 fF on the detoured net).
+- Clock slew at the typical corner: 219.4 ps at 3 register clock pins against
+  150 ps (721.7 ps at 35 pins after run 18's ECO).
 - The clock trunk rule (DR-10): three attempts are recorded (runs 13, 18 and
   the post-route rule of run 18); the best leaves 209 narrow segments, and the
-  ECO database has 2,406.
-- Electromigration on the Metal1 rails at 155.4% of the derated limit (own
-  grid check). The cause is current along the rails between straps at
-  different voltages, worst between the south inner-row macros.
-- Run 18's ECO route session was run by hand with the committed scripts, and
-  the stage's content hash written for them afterwards (a later commit
-  changed the jumper script, so `make` now redoes the ECO); run 18 was placed with
-  10 threads (the Makefile uses 8), so a rebuild is not bit-identical. Run 20
-  is the same flow with the grid fixed at the floorplan and 8 threads; its ECO
-  was still running at this commit.
-- The hand-off views (`make views`, `make views-check`) were built and read
-  back on run 17 only, not on the ECO database.
-- The release run from a clean checkout (`make signoff`) has not been made;
-  the flow to GDS alone takes about three hours here.
+  final database has 2,856.
+- Electromigration on the Metal1 rails (own grid check). The straps that span
+  the core were joined to the north edge bars only; the ECO now joins their
+  south ends too, which took Metal1 from 172.5% to 138.5% on the placed
+  database. The rest is current along the rails between straps at different
+  voltages next to the south inner row, which the solver's model of the cell
+  supply pins overstates (runs/013). The floorplan script still joins only
+  the north ends.
+- The ECO of run 21 was run by hand, session by session in the order and
+  with the scripts and settings that `make eco` uses (the route stages by
+  `make route` at commit 021a0a8, whose flow files are unchanged since), and
+  the stage's content hash was written afterwards. The release run from a
+  clean checkout (`make signoff`) has not been made.
 - The two surviving mutants are argued equivalent in the verification plan,
   not proved.
