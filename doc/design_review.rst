@@ -33,9 +33,10 @@ First round
 |       | compared stale data.                                            |          |                                                                  | ``make bist-netlist`` and sign-off gatesim pass (run 14)   |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-6  | Current from point taps cannot spread sideways on Metal5.       | medium   | TopMetal1 bars along the north and south edges and a strap up    | sign-off's ir: 2.41% on run 18, whose straps over the      |
-|       |                                                                 |          | the east edge, jumpers for every strap within 45 um of the edge, | north macro row had no jumpers; 1.30% VDD and 1.32% VSS    |
-|       |                                                                 |          | and Metal5 bars across the core tied only to TopMetal1.          | after the ECO added them (run 18 ECO); ``make grid-check`` |
-|       |                                                                 |          |                                                                  | at 1.25 x 113.8 mW: 1.633% and 1.642%                      |
+|       |                                                                 |          | the east edge, jumpers for every strap within 45 um of the edge, | north macro row had no jumpers; 1.28% VDD and 1.19% VSS on |
+|       |                                                                 |          | and Metal5 bars across the core tied only to TopMetal1.          | run 21e, with the south ends of the spanning straps joined |
+|       |                                                                 |          |                                                                  | by the ECO; ``make grid-check`` at 1.25 x 114.12 mW:       |
+|       |                                                                 |          |                                                                  | 1.600% and 1.492%                                          |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-7  | Only TopMetal1 crosses an inner macro row, so the outer rows    | medium   | Routing up to TopMetal1 with bands over each inner row kept      | global-route detours and ``make clock-check``: 31 nets     |
 |       | were reached round the row ends.                                |          | clear of supply straps.                                          | with detours over 1 mm, 21 overflows and 3.24 ns insertion |
@@ -47,15 +48,16 @@ First round
 |       | workload's power.                                               |          |                                                                  |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-9  | SRAM input hold is about 1 ns at the slow corner.               | low      | A size line for hold cells; ``A_BM`` and ``A_BIST_BM`` tied high | hold after the tree: met with 309 hold buffers; sign-off   |
-|       |                                                                 |          | on the whole-word macros; two pattern nets for ``A_BIST_DIN``.   | hold in func misses by 0.14 ns at ``A_DIN`` (7 to 22       |
-|       |                                                                 |          |                                                                  | endpoints) with no ECO yet (run 17); open                  |
+|       |                                                                 |          | on the whole-word macros; two pattern nets for ``A_BIST_DIN``.   | hold at the fast corner misses by 0.063 ns at SRAM address |
+|       |                                                                 |          |                                                                  | and data pins (14 endpoints, run 21e), where the ECO's     |
+|       |                                                                 |          |                                                                  | last incremental route moved wires; open                   |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-10 | The double-width clock rule started at the root buffer.         | low      | The rule starts at the buffer behind the ``clk`` pin.            | not met, three attempts: a rule on the trunk nets at       |
 |       |                                                                 |          |                                                                  | global routing does not finish (run 13, and run 18's tree  |
 |       |                                                                 |          |                                                                  | with the gapped floorplan); the rule applied after routing |
 |       |                                                                 |          |                                                                  | as an ECO left 209 narrow Metal2 segments and 38 router    |
 |       |                                                                 |          |                                                                  | violations (run 18), against 2,297 narrow segments without |
-|       |                                                                 |          |                                                                  | it (2,406 on the ECO database); listed open                |
+|       |                                                                 |          |                                                                  | it (2,856 on run 21e); listed open                         |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-11 | The throughput margin was overstated.                           | low      | 1,020 tiles a frame, 27% in hand.                                | ``FIGURE tile_cycles`` of ``test=workload``                |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+

@@ -51,9 +51,9 @@ Figures are from run 21 and its ECO (run 21e in the run table, whole sign-off in
 | Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,856 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations | 21e |
 | Routing | no violation | base route with no violation at the router's own iteration limit; both ECO routes with no violation and no antenna net; @ROUTING@ | 21e |
 | Global routing | no overflow | 102 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 21 |
-| Power | about 76 mW expected (plan) | @POWER@ | 21e |
-| IR drop | under 2% at 1.25 times peak power | @IR@ | 21e |
-| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | @EM@ | 21e |
+| Power | about 76 mW expected (plan) | 114.12 mW on the workload, typical corner, extracted (sum of sign-off's instance power table; the plan is corrected) | 21e |
+| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.28%, VSS 1.19% against 1.6% at the workload; `make grid-check` at 1.25 x 114.12 mW: 1.600% VDD, 1.492% VSS | 21e |
+| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails at 139.6% of the derated limit at (1226.9, 241.9) um (fail; 155.4% after run 18's ECO); Metal5 48.8%, every other layer and via under 31% (`make grid-check` at 1.25 x 114.12 mW) | 21e |
 | BIST power (DR-8) | below the workload's | 112.2 mW in half 0's March window against 111.8 mW (ratio 1.004); the grid check is sized on the larger | 17 |
 
 Run numbers refer to the run table in runs/. This is a flat block, so flat
