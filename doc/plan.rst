@@ -753,12 +753,15 @@ on one layer; every strap that ends within 45 um of the edge gets one, which
 includes the straps over the outer macro rows (trimmed at the macro grid's
 last pair, 30.3 um from the north edge). Each net has its own five pins on its
 own bar. Run 18 was laid out before the bars and with those jumpers missing
-(2.41% drop on VDD); its ECO adds both (``flow/grid_bars.tcl``).
+(2.41% drop on VDD); its ECO adds both (``flow/grid_bars.tcl``). A strap that
+spans the core, as every strap crossing both inner rows does, must be joined
+at both ends. The floorplan script joins only the north end, and the ECO adds
+the south joins (``flow/grid_rails.tcl``).
 
-The workload draws 111.8 mW at the typical corner with extracted parasitics
-(run 17, sign-off's power), and the BIST window of half 0 draws 112.2 mW (run
-17, netlist BIST). The grid is sized at 1.25 times the larger, 140.3 mW or
-117 mA a rail. The drop limit is 2% (24 mV) at that load. For electromigration,
+The workload draws 114.1 mW at the typical corner with extracted parasitics
+(run 21e, sign-off's power; 111.8 mW on run 17), and the BIST window of half 0
+draws 112.2 mW (run 17, netlist BIST). The grid is sized at 1.25 times the
+larger, 142.7 mW or 119 mA a rail. The drop limit is 2% (24 mV) at that load. For electromigration,
 the technology LEF's DC limit times 0.6 (derating) times 0.8 (margin) must hold
 at that load.
 
