@@ -98,7 +98,8 @@ eco: route
 			for session in base split func capture shift route; do \
 				script=eco_$$session.tcl; mode=; \
 				case $$session in base) script=eco.tcl;; capture|shift) script=eco_test.tcl; mode=$$session;; esac; \
-				env ECO_SOURCE=$$source ECO_MODE=$$mode $(ECO_ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/$$script \
+				last=0; [ $$variant = $(ECO_VARIANT) ] && last=1; \
+				env ECO_SOURCE=$$source ECO_MODE=$$mode ECO_LAST_ROUND=$$last $(ECO_ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/$$script \
 					RUN_LOG_NAME_STEM=5_4_eco_$$session || exit 1; \
 			done; \
 			test -f $$results/5_route.odb || { echo "ECO wrote no 5_route.odb in $$variant"; exit 1; }; \
