@@ -35,7 +35,7 @@ First round
 | DR-6  | Current from point taps cannot spread sideways on Metal5.       | medium   | TopMetal1 bars along the north and south edges and a strap up    | sign-off's ir: 2.41% on run 18, whose straps over the      |
 |       |                                                                 |          | the east edge, jumpers for every strap within 45 um of the edge, | north macro row had no jumpers; 1.28% VDD and 1.19% VSS on |
 |       |                                                                 |          | and Metal5 bars across the core tied only to TopMetal1.          | run 21e, with the south ends of the spanning straps joined |
-|       |                                                                 |          |                                                                  | by the ECO; ``make grid-check`` at 1.25 x 114.12 mW:       |
+|       |                                                                 |          |                                                                  | by the ECO; ``make grid-check`` at 1.25 x 114.10 mW:       |
 |       |                                                                 |          |                                                                  | 1.600% and 1.492%                                          |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-7  | Only TopMetal1 crosses an inner macro row, so the outer rows    | medium   | Routing up to TopMetal1 with bands over each inner row kept      | global-route detours and ``make clock-check``: 31 nets     |
@@ -57,7 +57,7 @@ First round
 |       |                                                                 |          |                                                                  | with the gapped floorplan); the rule applied after routing |
 |       |                                                                 |          |                                                                  | as an ECO left 209 narrow Metal2 segments and 38 router    |
 |       |                                                                 |          |                                                                  | violations (run 18), against 2,297 narrow segments without |
-|       |                                                                 |          |                                                                  | it (2,856 on run 21e); listed open                         |
+|       |                                                                 |          |                                                                  | it (2,841 on run 21e); listed open                         |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-11 | The throughput margin was overstated.                           | low      | 1,020 tiles a frame, 27% in hand.                                | ``FIGURE tile_cycles`` of ``test=workload``                |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+

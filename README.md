@@ -18,15 +18,17 @@ by scripts/layout_picture.py from the ECO variant's final DEF.
 
 **The block is not signed off.** Run 21 (flow of commit 021a0a8) is placed,
 given its tree and routed with no router violation in 1 h 45 min, and the ECO
-stage (scripts of commit 322e931) has repaired it in two rounds, each routed
+stage (scripts of commit 56e79fe) has repaired it in two rounds, each routed
 incrementally with no router violation and no antenna net, then filled and
 streamed. The whole `signoff run` on that database (@WHOLE@) is recorded in
 runs/signoff.csv and runs/013: SIGNOFF OPEN, @PASSED@ checks passing, with
 slack, clocks and electrical open, each in signoff/pending. Functional setup
-misses by 1.641 ns. The ECO's repair sessions end within 0.24 ns of closure,
-and each incremental route takes 1.4 to 1.8 ns away again by detouring the
-rerouted nets through the crowded channels between the macro rows (runs/013).
-The hand-off views are built and read back from this database.
+misses by 0.797 ns on 69 endpoints. The ECO's repair sessions end within
+0.24 ns of closure, and the incremental route loses the rest by detouring the
+rerouted nets through the crowded channels between the macro rows. Routing
+the last round with each layer's full capacity took that loss from 1.40 to
+0.56 ns (-1.641 ns with the base route's capacity adjustments, runs/013). The hand-off views are
+built from this database and read back.
 
 ## Targets
 
@@ -34,8 +36,8 @@ Figures are from run 21 and its ECO (run 21e in the run table, whole sign-off in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.259 ns; sign-off after the ECO: func setup -1.641 ns on 101 endpoints (before the ECO: -2.80 ns, the ECO's own extraction); capture and shift recovery from `rst_n` -0.261 ns | 21e |
-| Hold | no violation after repair | sign-off after the ECO: -0.063 ns at the fast corner on 14 SRAM address and data pins in every mode; the slow corner passes | 21e |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.259 ns; sign-off after the ECO: func setup -0.797 ns on 69 endpoints, TNS -13.9 ns (before the ECO: -2.80 ns, the ECO's own extraction); capture and shift recovery from `rst_n` -0.100 ns | 21e |
+| Hold | no violation after repair | sign-off after the ECO: -0.005 ns at the slow corner on one SRAM data pin in every mode; the fast corner passes (+0.004 ns) | 21e |
 | Throughput | 2,048 cycles a tile | 2,048 (`FIGURE tile_cycles` of `test=workload`) | bench |
 | Function | bench passes, 90% coverage, mutant bars | sign-off's bench, coverage and mutants pass; both mutant survivors argued equivalent in the verification plan | 21e |
 | Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv and gatesim pass on the final netlist | 21e |
@@ -47,13 +49,13 @@ Figures are from run 21 and its ECO (run 21e in the run table, whole sign-off in
 | Scan | 8 balanced chains, full scan | 8 chains of 868 flops (`make check-targets`); shift through every chain passed on the final netlist (`make scan-shift`) | 21e |
 | Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 21e |
 | Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 21e |
-| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 298 ps and 1.697 ns at the slow corner, extracted (`make clock-check`); sign-off's clock slew at the typical corner 219.4 ps at 3 pins against 150 ps | 21e |
-| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,856 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations | 21e |
+| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 298 ps and 1.697 ns at the slow corner, extracted (`make clock-check`); sign-off's clock slew at the typical corner 187.6 ps at 3 pins against 150 ps | 21e |
+| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,841 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations | 21e |
 | Routing | no violation | base route with no violation at the router's own iteration limit; both ECO routes with no violation and no antenna net; @ROUTING@ | 21e |
 | Global routing | no overflow | 102 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 21 |
-| Power | about 76 mW expected (plan) | 114.12 mW on the workload, typical corner, extracted (sum of sign-off's instance power table; the plan is corrected) | 21e |
-| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.28%, VSS 1.19% against 1.6% at the workload; `make grid-check` at 1.25 x 114.12 mW: 1.600% VDD, 1.492% VSS | 21e |
-| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails at 139.6% of the derated limit at (1226.9, 241.9) um (fail; 155.4% after run 18's ECO); Metal5 48.8%, every other layer and via under 31% (`make grid-check` at 1.25 x 114.12 mW) | 21e |
+| Power | about 76 mW expected (plan) | 114.10 mW on the workload, typical corner, extracted (sum of sign-off's instance power table; the plan is corrected) | 21e |
+| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.28%, VSS 1.19% against 1.6% at the workload; `make grid-check` at 1.25 x 114.10 mW: 1.600% VDD, 1.492% VSS | 21e |
+| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails at 139.7% of the derated limit at (1226.9, 241.9) um (fail; 155.4% after run 18's ECO); Metal5 48.8%, every other layer and via under 31% (`make grid-check` at 1.25 x 114.10 mW) | 21e |
 | BIST power (DR-8) | below the workload's | 112.2 mW in half 0's March window against 111.8 mW (ratio 1.004); the grid check is sized on the larger | 17 |
 
 Run numbers refer to the run table in runs/. This is a flat block, so flat
@@ -105,22 +107,23 @@ Each failing item of the whole sign-off run on the ECO database is in
 signoff/pending with its figure, and each failing own check under a key of
 its own. By class:
 
-- Timing: func setup -1.641 ns at the slow corner on 101 endpoints, hold
-  -0.063 ns at the fast corner on 14 SRAM pins, and recovery from `rst_n`
-  -0.261 ns in capture and shift. The repair sessions end near closure on
-  Steiner estimates of the nets they touch, and the incremental route of
-  those nets then detours them (one net from 889 to 1,429 um with the same
-  pins). A second round repaired the first's routed database and met the
-  same effect, so the rounds do not converge. The next attempt is to route
-  the touched nets with more room, or to route the repaired database in full,
-  and to judge it at global route with parasitics from the guides.
-- Electrical: 2 slew pins at SRAM inputs (worst 0.621 ns against the macro's
-  0.595 ns) and 1 capacitance pin (349 fF on the detoured net).
-- Clock slew at the typical corner: 219.4 ps at 3 register clock pins against
+- Timing: func setup -0.797 ns at the slow corner on 69 endpoints, hold
+  -0.005 ns at the slow corner on one SRAM data pin, and recovery from
+  `rst_n` -0.100 ns in capture and shift. The repair sessions end near
+  closure on Steiner estimates of the nets they touch, and the incremental
+  route of those nets then detours them (one net from 889 to 1,429 um with
+  the same pins). A second round repaired the first's routed database and met
+  the same effect, so the rounds do not converge; routing the last round with
+  each layer's full capacity took the loss from 1.4 to 0.56 ns. The next
+  attempt is to route the first round that way too, or the repaired database
+  in full, and to judge it at global route with parasitics from the guides.
+- Electrical: 6 slew pins at SRAM inputs at the slow corner (worst 0.632 ns
+  against the macro's 0.595 ns).
+- Clock slew at the typical corner: 187.6 ps at 3 register clock pins against
   150 ps (721.7 ps at 35 pins after run 18's ECO).
 - The clock trunk rule (DR-10): three attempts are recorded (runs 13, 18 and
   the post-route rule of run 18); the best leaves 209 narrow segments, and the
-  final database has 2,856.
+  final database has 2,841.
 - Electromigration on the Metal1 rails (own grid check). The straps that span
   the core were joined to the north edge bars only; the ECO now joins their
   south ends too, which took Metal1 from 172.5% to 138.5% on the placed
@@ -131,7 +134,9 @@ its own. By class:
 - The ECO of run 21 was run by hand, session by session in the order and
   with the scripts and settings that `make eco` uses (the route stages by
   `make route` at commit 021a0a8, whose flow files are unchanged since), and
-  the stage's content hash was written afterwards. The release run from a
+  the stage's content hash was written afterwards. The last round's route
+  session ran as a trial at 4 threads with the full-capacity setting before
+  it was committed; `make` runs it at 8, so a rebuild is not bit-identical. The release run from a
   clean checkout (`make signoff`) has not been made.
 - The two surviving mutants are argued equivalent in the verification plan,
   not proved.
