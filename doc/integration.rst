@@ -10,16 +10,21 @@ TAP instructions are defined in the boonville-shp interface specification, and
 the algorithm and schedule in the boonville-shp specification. These notes give
 what the chip team needs to place, connect, time and sign off the block.
 
-The block is not signed off. The layout figures below come from run 17, whose
-detailed route was stopped with about 9,900 violations and which had no ECO
-pass. The final figures will come from the final run, and the views are
-rebuilt from it with ``make views``.
+The block is not signed off. The figures below come from run 21 and its ECO
+(run 21e). Run 21 was placed, given its tree and routed with no router
+violation, and the ECO stage repaired it in two rounds and routed it
+incrementally, again with no router violation. Outline, keep-out, pins and
+supply taps are read from run 21's routed database, and they are the same in
+the final database. Timing, loads, tap currents and antenna state come from the
+final database and from the views that ``make views`` built from it. The whole
+sign-off of run 21e had not reported when these figures were taken, so none of
+its results is quoted.
 
 Outline and keep-out
 --------------------
 
 +--------------------------+-----------------------------------------------------------+
-| Item                     | Value (run 17)                                            |
+| Item                     | Value (run 21)                                            |
 +==========================+===========================================================+
 | Die (LEF ``SIZE``)       | 3,243.24 x 1,621.62 um, origin at the south-west corner   |
 +--------------------------+-----------------------------------------------------------+
@@ -51,21 +56,26 @@ place.
 +-------+--------+----------------------------------------------------------+--------------------------+
 | Edge  | Layer  | Pins                                                     | Span along the edge (um) |
 +=======+========+==========================================================+==========================+
-| west  | Metal3 | ``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tvalid``,   | y = 360.8 to 711.1       |
+| west  | Metal3 | ``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tvalid``,   | y = 360.8 to 713.6       |
 |       |        | ``s_axis_tready``                                        |                          |
 +-------+--------+----------------------------------------------------------+--------------------------+
-| west  | Metal3 | ``clk`` at the middle of the edge, then ``rst_n``        | y = 811.0, 823.6         |
+| west  | Metal3 | ``clk`` at the middle of the edge, then ``rst_n``        | y = 811.0, 1,015.1       |
 +-------+--------+----------------------------------------------------------+--------------------------+
-| east  | Metal3 | ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``,   | y = 436.4 to 642.2       |
+| east  | Metal3 | ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tvalid``,   | y = 424.6 to 696.8       |
 |       |        | ``m_axis_tready``, ``m_axis_tlast``                      |                          |
 +-------+--------+----------------------------------------------------------+--------------------------+
-| north | Metal2 | ``scan_in``, ``scan_out`` (interleaved)                  | x = 175.2 to 758.9       |
+| north | Metal2 | ``scan_in``, ``scan_out`` (interleaved)                  | x = 151.2 to 759.8       |
 +-------+--------+----------------------------------------------------------+--------------------------+
-| north | Metal2 | ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``jtag_*``, | x = 731.0 to 760.8       |
+| north | Metal2 | ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``jtag_*``, | x = 730.1 to 760.8       |
 |       |        | ``test_mode``, ``scan_en``                               |                          |
 +-------+--------+----------------------------------------------------------+--------------------------+
 | north | Metal2 | ``ring_out_*``                                           | x = 2,483.0 to 2,491.7   |
 +-------+--------+----------------------------------------------------------+--------------------------+
+
+Spans are between pin centres. Thirteen of the sixteen scan pins are
+interleaved with the control pins from x = 737.8 um. ``scan_in[4]``,
+``scan_out[3]`` and ``scan_in[0]`` lie further west, at x = 151.2, 173.3 and
+617.8 um.
 
 Supply taps
 -----------
@@ -76,38 +86,44 @@ which are 20 x 20 um pins on TopMetal1 reached from TopMetal2 through TopVia2.
 ``VDD`` lies on the outer bar and ``VSS`` on the inner one, so the two pins of
 a tap sit side by side across the edge.
 
-The load for the taps is 1.25 times the larger of two typical-corner powers
-with extracted parasitics from run 17: the workload's 111.8 mW and the BIST
-window's 112.2 mW. That is 140.3 mW, or 116.9 mA a rail at 1.20 V.
+The load for the taps is 1.25 times the larger of two typical-corner powers.
+The workload draws 114.1 mW in the instance power table of run 21e's whole
+sign-off, and the BIST window drew 112.2 mW in run 17's netlist BIST, which has
+not been repeated on run 21e. The load is therefore 142.6 mW, or 118.9 mA a rail
+at 1.20 V.
 
 +--------------+-------------------------+-------------------------+---------------+---------------+
 | Tap          | ``VDD`` pin centre (um) | ``VSS`` pin centre (um) | Equal split   | Solved split  |
 |              |                         |                         | (mA a pin)    | VDD / VSS, mA |
 +==============+=========================+=========================+===============+===============+
-| north, W/4   | (810.8, 1,609.6)        | (810.8, 1,585.1)        | 23.4          | 36.1 / 35.7   |
+| north, W/4   | (810.8, 1,609.6)        | (810.8, 1,585.1)        | 23.8          | 33.1 / 33.4   |
 +--------------+-------------------------+-------------------------+---------------+---------------+
-| north, 3W/4  | (2,432.4, 1,609.6)      | (2,432.4, 1,585.1)      | 23.4          | 27.5 / 27.2   |
+| north, 3W/4  | (2,432.4, 1,609.6)      | (2,432.4, 1,585.1)      | 23.8          | 25.3 / 25.3   |
 +--------------+-------------------------+-------------------------+---------------+---------------+
-| south, W/4   | (810.8, 12.0)           | (810.8, 36.5)           | 23.4          | 25.9 / 27.4   |
+| south, W/4   | (810.8, 12.0)           | (810.8, 36.5)           | 23.8          | 29.3 / 30.4   |
 +--------------+-------------------------+-------------------------+---------------+---------------+
-| south, 3W/4  | (2,432.4, 12.0)         | (2,432.4, 36.5)         | 23.4          | 22.9 / 22.9   |
+| south, 3W/4  | (2,432.4, 12.0)         | (2,432.4, 36.5)         | 23.8          | 25.9 / 25.0   |
 +--------------+-------------------------+-------------------------+---------------+---------------+
-| east, H/2    | (3,231.2, 810.8)        | (3,207.2, 810.8)        | 23.4          | 4.5 / 3.6     |
+| east, H/2    | (3,231.2, 810.8)        | (3,207.2, 810.8)        | 23.8          | 5.3 / 4.8     |
 +--------------+-------------------------+-------------------------+---------------+---------------+
 
 The equal split is an estimate. The solved split is the sum of the grid
-solver's branch currents out of each tap in the grid check of run 17
-(``make grid-check``). That check ran on the tree database, because
-OpenROAD's ``write_pg_spice`` stops on the routed one, with the workload's
-instance powers at 1.25 x 111.8 mW. We scaled its currents by 140.3 / 139.8.
-The sum is not part of the project's scripts. The BIST window draws more in the half-0 macros than the workload does,
-so its own split will differ somewhat. The east tap carries little, and the
+solver's branch currents out of each tap, taken from the current files of the
+grid check on run 21e's final database (``make grid-check``), with the
+workload's instance powers scaled to 1.25 x 114.1 mW. The sum is not part of
+the project's scripts, and on each rail it adds up to the 118.9 mA of the load.
+The macros enter the solve only through the supply pins of their abstracts, with
+their typical-corner power, so the split near the macro rows is an estimate
+too. The BIST window draws more in the half-0 macros than the workload does, so
+its own split will differ somewhat. The east tap carries little, and the
 north-west tap carries the most.
 
 The specification allows 1.6% (19.2 mV) of static drop inside the block at the
-workload's power, measured from these taps. Sign-off's drop check passed on
-run 17 with 1.37%. The grid check read 1.72% at 1.25 times the workload, and
-electromigration on the Metal1 rails fails at 195% of the derated limit.
+workload's power, measured from these taps. The grid check read 1.600% on
+``VDD`` and 1.492% on ``VSS`` at 1.25 times the workload, within its 2% at that
+load. Sign-off's own drop check on run 21e has not reported yet.
+Electromigration on the Metal1 rails fails at 139.7% of the derated limit, and
+every other grid layer and via stays under 49%.
 
 Clocks
 ------
@@ -127,25 +143,31 @@ asynchronous to each other in functional operation, and every crossing inside
 the block is synchronised. In capture and shift the tester drives ``clk`` and
 ``ring_clk`` with one 40 ns waveform, and ``jtag_tck`` stays asynchronous.
 
-The figures below are the clock tree paths in the Liberty models of run 17,
-from an ideal edge at the pin to the earliest and the latest register.
+The figures below are the clock tree paths in the Liberty models of run 21e,
+from an ideal edge at the pin to the earliest and the latest register, over
+both edges.
 
 +--------------+-------------------+---------------------+--------------------+-------------+
 | Clock        | Slow 1.08 V 125 C | Typical 1.20 V 25 C | Fast 1.32 V -40 C  | Pin load    |
 |              | min to max, ns    | min to max, ns      | min to max, ns     | (slow), pF  |
 +==============+===================+=====================+====================+=============+
-| ``clk``      | 1.969 to 2.513    | 1.260 to 1.616      | 0.857 to 1.107     | 0.198       |
+| ``clk``      | 1.966 to 3.018    | 1.237 to 1.965      | 0.833 to 1.365     | 0.100       |
 +--------------+-------------------+---------------------+--------------------+-------------+
-| ``ring_clk`` | 0.699 to 0.854    | 0.483 to 0.578      | 0.345 to 0.407     | 0.249       |
+| ``ring_clk`` | 0.890 to 0.921    | 0.606 to 0.625      | 0.428 to 0.443     | 0.327       |
 +--------------+-------------------+---------------------+--------------------+-------------+
-| ``jtag_tck`` | 0.699 to 0.750    | 0.483 to 0.522      | 0.344 to 0.374     | 0.243       |
+| ``jtag_tck`` | 0.714 to 0.773    | 0.508 to 0.552      | 0.376 to 0.406     | 0.362       |
 +--------------+-------------------+---------------------+--------------------+-------------+
 
 The port budgets below count from the mean clock arrival at the block's
 registers, so the chip clock tree must balance the block's insertion delay.
-With the specification's ``sg13g2_buf_4`` on the pin, sign-off read a mean
-``clk`` arrival of 2.573 ns at the slow corner in run 17. The skew inside the
-block was 408 ps against the plan's 300 ps.
+With the specification's ``sg13g2_buf_4`` on the pin, the mean ``clk`` arrival
+at the slow corner is 2.61 ns in run 21e. This is the late arrival with the
+constraints' 5% derating, averaged over the 6,734 register and macro clock pins
+of ``clk`` in a timing run on the views (physical netlist, slow SPEF, func SDC
+view). The func SDC view's reference register for ``clk`` arrives at 2.608 ns.
+The ``clk`` tree path of the slow model spreads over 1.05 ns against the
+plan's 300 ps of skew, and its latest path of 3.02 ns is over the plan's 2.5 ns
+of insertion delay.
 
 Resets
 ------
@@ -266,7 +288,7 @@ Scan
 +---------------+-----------------------------------------------------------------+
 
 Every ``clk`` and ``ring_clk`` flop is in one of 8 chains of 868 flops (run
-17), shifted at 25 MHz with ``clk`` and ``ring_clk`` driven alike. A lockup
+21e), shifted at 25 MHz with ``clk`` and ``ring_clk`` driven alike. A lockup
 latch sits wherever a chain changes clock. The TAP's flops are not in the
 chains. The tester holds the three resets inactive through capture, since
 ``test_mode`` passes them straight to the registers. The chains are stitched by
@@ -310,34 +332,41 @@ empty, and the next tiles load afresh.
 Antenna state at the block edge
 -------------------------------
 
-Every input pin drives exactly one buffer input, and no pin net has a diode.
-Every output pin is driven by a buffer. None of the pin nets is among the 332
-nets that break the antenna rules inside the block in run 17. The chip must
-protect its own wires to the input pins against these gate areas.
+Every input pin drives exactly one cell input, which is a buffer on every pin
+but ``m_axis_tready``, where it is a delay cell. Every output pin is driven by a
+buffer. Of the 95 input pin nets, 54 also carry antenna diodes of the block's
+own, 65 in all: one on 48 nets, two on four nets, three on one net and six on
+one net. OpenROAD's antenna check after the ECO's last route found no
+violating net or pin in the final database. The kit deck's antenna check in
+the whole sign-off of run 21e has not reported yet. The chip must protect its
+own wires to the input pins against these gate areas.
 
 +--------------------------------+-------+---------------------------------------------+
 | Cell at the pin                | Pins  | Area (um2)                                  |
 +================================+=======+=============================================+
-| ``sg13g2_buf_1`` input         | 36    | gate 0.181                                  |
+| ``sg13g2_buf_1`` input         | 27    | gate 0.181                                  |
 +--------------------------------+-------+---------------------------------------------+
-| ``sg13g2_buf_4`` input         | 26    | gate 0.315                                  |
+| ``sg13g2_buf_4`` input         | 38    | gate 0.315                                  |
 +--------------------------------+-------+---------------------------------------------+
-| ``sg13g2_buf_8`` input         | 28    | gate 0.725                                  |
+| ``sg13g2_buf_8`` input         | 26    | gate 0.725                                  |
 +--------------------------------+-------+---------------------------------------------+
-| ``sg13g2_buf_16`` input        | 4     | gate 1.451 (``clk``, ``ring_clk``,          |
-|                                |       | ``jtag_tck``, ``m_axis_tready``)            |
+| ``sg13g2_buf_16`` input        | 3     | gate 1.451 (``clk``, ``ring_clk``,          |
+|                                |       | ``jtag_tck``)                               |
 +--------------------------------+-------+---------------------------------------------+
-| ``sg13g2_dlygate4sd3_1`` input | 1     | gate 0.109 (``scan_in[0]``)                 |
+| ``sg13g2_dlygate4sd3_1`` input | 1     | gate 0.109 (``m_axis_tready``)              |
 +--------------------------------+-------+---------------------------------------------+
-| ``sg13g2_buf_1`` output        | 39    | diffusion 0.709                             |
+| ``sg13g2_antennanp`` diode     | 54    | diffusion 2.015 a diode, 1 to 6 diodes on a |
+|                                |       | pin net                                     |
 +--------------------------------+-------+---------------------------------------------+
-| ``sg13g2_buf_4`` output        | 12    | diffusion 1.414                             |
+| ``sg13g2_buf_1`` output        | 38    | diffusion 0.709                             |
 +--------------------------------+-------+---------------------------------------------+
-| ``sg13g2_buf_8`` output        | 37    | diffusion 2.827                             |
+| ``sg13g2_buf_4`` output        | 11    | diffusion 1.414                             |
++--------------------------------+-------+---------------------------------------------+
+| ``sg13g2_buf_8`` output        | 39    | diffusion 2.827                             |
 +--------------------------------+-------+---------------------------------------------+
 
-These figures were read from run 17's database with the cells' LEF antenna
-data. The LEF abstract carries no antenna areas, because OpenROAD's
+These figures were read from run 21e's final database with the cells' LEF
+antenna data. The LEF abstract carries no antenna areas, because OpenROAD's
 ``write_abstract_lef`` writes none.
 
 Views
@@ -379,12 +408,14 @@ OpenROAD session of its own with one corner loaded.
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``,
 with the SRAM views at 125 C, 25 C and -55 C. The SRAM Liberty is the flow's
 copy of the kit's, with ``A_DOUT``'s load limit read as 0.064 pF. On run 17 the
-slow SPEF differs from sign-off's only in its date line. The SDC views equal
-the constraints as sign-off read them, apart from the unit of ``set_load``.
+slow SPEF differed from sign-off's only in its date line, and the SDC views
+equalled the constraints as sign-off read them apart from the unit of
+``set_load``. That comparison has not been made on run 21e, because its whole
+sign-off had not reported.
 
 The driving cell is left out of the models because the model generator keeps
-it: a ``sg13g2_buf_4`` on ``clk`` added 0.30 ns to both ends of the ``clk``
-tree path at the slow corner in a trial on run 17, and would have entered
+it: a ``sg13g2_buf_4`` on ``clk`` added 0.19 ns to both ends of the ``clk``
+tree path at the slow corner in a trial on run 21e, and would have entered
 every arc of the clock a second time at the chip level.
 
 Limits of the timing models
@@ -406,11 +437,12 @@ Limits of the timing models
 - The SRAM timing is the kit's Liberty at three corners. The fast SRAM view is
   at -55 C against the cells' -40 C, and there is no SRAM view for other
   supplies.
-- Power figures are typical-corner only (111.8 mW workload, 112.2 mW BIST
-  window, run 17). The models carry no power, and no slow or fast power was
-  measured.
-- The models inherit run 17's timing, which fails setup by 1.668 ns at the
-  slow corner and hold by 0.138 ns (func) and 1.086 ns (capture and shift).
+- Power figures are typical-corner only (114.1 mW workload in run 21e's whole
+  sign-off power table, 112.2 mW BIST window in run 17). The models carry no
+  power, and no slow or fast power was measured.
+- The models inherit run 21e's timing, which at the slow corner fails setup by
+  0.797 ns in func and 0.100 ns in capture and shift, and hold by 0.005 ns in
+  every mode.
 
 Read-back test
 --------------
@@ -437,31 +469,32 @@ unreadable one:
   Every driver that carries a load must be annotated, no SPEF name may be
   unknown, and each clock must have a setup path.
 
-On run 17's views the test passed:
+On run 21e's views the test passed:
 
 +-------------------------+----------------+---------------+--------------------+-------------------+
 | Corner, mode            | clk setup/hold | ring_clk      | jtag_tck           | Unannotated       |
 |                         | (ns)           | setup/hold    | setup/hold         | drivers           |
 +=========================+================+===============+====================+===================+
-| slow, func              | -1.668 / -0.138| 5.293 / 0.392 | 3.905 / 0.234      | 448, none loaded  |
+| slow, func              | -0.797 / -0.005| 4.607 / 0.439 | 3.426 / 0.223      | 444, none loaded  |
 +-------------------------+----------------+---------------+--------------------+-------------------+
-| slow, capture and shift | 0.322 / -1.086 | 2.954 / 0.392 | 3.905 / 0.234      | 448, none loaded  |
+| slow, capture and shift | -0.100 / -0.005| 2.692 / 0.439 | 3.426 / 0.223      | 444, none loaded  |
 +-------------------------+----------------+---------------+--------------------+-------------------+
-| typical, func           | 1.275 / -0.109 | 6.132 / 0.224 | 5.280 / 0.128      | 448, none loaded  |
+| typical, func           | 1.123 / 0.016  | 5.725 / 0.256 | 5.007 / 0.122      | 444, none loaded  |
 +-------------------------+----------------+---------------+--------------------+-------------------+
-| fast, func              | 1.949 / -0.101 | 6.610 / 0.123 | 6.078 / 0.066      | 448, none loaded  |
+| fast, func              | 1.845 / 0.004  | 6.356 / 0.151 | 5.908 / 0.064      | 444, none loaded  |
 +-------------------------+----------------+---------------+--------------------+-------------------+
 
-The 448 unannotated drivers are the tree's dummy loads, whose outputs drive
-no net. Each model has 274 arcs. The views took 4 min 44 s to build and the
-test 2 min 16 s, with two threads a tool.
+The 444 unannotated drivers are the tree's dummy loads (``clkload`` cells),
+whose outputs drive no net. Each model has 274 arcs. By the times of their
+files the views took about 2.5 min to build, and the test took 76 s, with two
+threads a tool.
 
-The test was seen to fail on a copy of the views with the slow Liberty model
-cut at 60,000 bytes, ``s_axis_tvalid`` moved 20 um in from the west edge, and
-the typical SPEF deleted. It ended with ``VIEWS CHECK FAIL (3)`` and exit
+The test was seen to fail on a copy of run 21e's views with the slow Liberty
+model cut at 60,000 bytes, ``s_axis_tvalid`` moved 20 um in from the west
+edge, and the typical SPEF deleted. It ended with ``VIEWS CHECK FAIL (3)`` and exit
 status 1, and its failing lines were::
 
-    VIEWS lef pins: FAIL, s_axis_tvalid (20.0, 710.12, 20.72, 710.32) is not on the west edge
+    VIEWS lef pins: FAIL, s_axis_tvalid (20.0, 709.28, 20.72, 709.48) is not on the west edge
     VIEWS liberty: FAIL, .../lib/boonville_shp_slow_1p08V_125C.lib: unbalanced braces (truncated?)
     VIEWS sta func typ_1p20V_25C: FAIL, .../spef/boonville_shp_typ_1p20V_25C.spef is missing
 
@@ -473,15 +506,23 @@ outline.
 Open items
 ----------
 
-- Routing, LVS, DRC and antennas fail on run 17's unfinished detailed route,
-  and the ECO stage has not run on a routed database, so the timing above
-  still fails setup and hold.
-- The simulation netlist leaves out the 2,921 antenna diodes that the SPEF
-  names. Timed with it, 182 nets lose the parasitics beyond a diode, so the
+- The whole sign-off of run 21e (DRC, LVS, the kit's antenna deck, drop, power
+  and timing) had not reported when these figures were taken.
+- Timing fails at the slow corner: setup by 0.797 ns in func and by 0.100 ns in
+  capture and shift, and hold by 0.005 ns, as read on the views. The ECO log
+  gives the same func setup and hold after its last route and leaves 6 slew
+  pins.
+- The ``clk`` tree is over the plan's skew and insertion delay at the slow
+  corner (see Clocks). The project's clock check reads 298 ps and 1.697 ns on
+  the final database with its own extraction, but 1,014 ps and 3.209 ns with
+  the flow's SPEF of the same database, which agrees with the views. Why the
+  check's own extraction gives the smaller figures is not known.
+- The simulation netlist leaves out the 3,848 antenna diodes that the SPEF
+  names. Timed with it, 214 drivers lose part of their net's parasitics, so the
   physical netlist must be used with the SPEF.
 - Neither netlist carries supply connections, so the tie of the SRAM array
   supply to ``VDD`` is seen only in the layout.
 - The LEF carries no antenna areas (see Antenna state at the block edge).
-- Electromigration on the Metal1 rails, clock skew and the workload's power
-  (111.8 mW against the plan's 76 mW) are open, as listed in the sign-off
-  pending list.
+- Electromigration on the Metal1 rails fails at 139.7% of the derated limit,
+  and the workload draws 114.1 mW against the plan's first estimate of 76 mW.
+- The BIST window's power has not been measured on run 21e.
