@@ -155,11 +155,20 @@ Check                       Result
                             114.10 mW (limit 2%); Metal1 rails at 139.7% of the
                             derated limit at (1226.9, 241.9) um, Metal5 48.8%,
                             every other layer and via under 31%
+``make antenna-strict``     FAIL: 33 Ant.b markers, Metal3 to TopMetal2 (16 min);
+                            not analysed
 ``make views``              built in 3 min 20 s from ``eco/6_final.odb``
 ``make views-check``        PASS; OpenSTA on the views reads clk setup -0.797 ns
                             and hold -0.005 ns at the slow corner, as sign-off
                             does
 ==========================  =====================================================
+
+The clock check's skew and insertion disagree with timing on the flow's final
+SPEF (OpenSTA on the views: 1,014 ps and 3.209 ns), and sign-off's worst paths
+show clock arrivals of 2.5 to 2.7 ns at the slow corner. The check extracts
+with the platform's rules and reads the flow's SDC, where sign-off uses the
+kit's rules and scales the capacitance. We have not found the cause, so the
+pass of those two items stands unconfirmed.
 
 Whole sign-off
 --------------

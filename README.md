@@ -49,7 +49,7 @@ Figures are from run 21 and its ECO (run 21e in the run table, whole sign-off in
 | Scan | 8 balanced chains, full scan | 8 chains of 868 flops (`make check-targets`); shift through every chain passed on the final netlist (`make scan-shift`) | 21e |
 | Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 21e |
 | Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 21e |
-| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | 298 ps and 1.697 ns at the slow corner, extracted (`make clock-check`); sign-off's clock slew at the typical corner 187.6 ps at 3 pins against 150 ps | 21e |
+| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not shown met: `make clock-check` reads 298 ps and 1.697 ns at the slow corner with its own extraction, but OpenSTA with the flow's final SPEF reads 1,014 ps and 3.209 ns, and sign-off's paths show clock arrivals up to about 2.7 ns; the cause of the difference is not found (the check uses the platform's extraction rules and the flow's SDC, sign-off the kit's rules); sign-off's clock slew at the typical corner 187.6 ps at 3 pins against 150 ps | 21e |
 | Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,841 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations | 21e |
 | Routing | no violation | base route with no violation at the router's own iteration limit; both ECO routes with no violation and no antenna net; @ROUTING@ | 21e |
 | Global routing | no overflow | 102 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 21 |
@@ -121,6 +121,13 @@ its own. By class:
   against the macro's 0.595 ns).
 - Clock slew at the typical corner: 187.6 ps at 3 register clock pins against
   150 ps (721.7 ps at 35 pins after run 18's ECO).
+- Clock tree skew and insertion: the own clock check passes them (298 ps,
+  1.697 ns), but timing with the flow's final SPEF reads 1,014 ps and
+  3.209 ns; until the difference is explained the plan's 300 ps and 2.5 ns
+  are not shown met.
+- The strict antenna deck (`make antenna-strict`) on the final GDS: 33 Ant.b
+  markers on Metal3 to TopMetal2, not yet analysed; sign-off's antenna check
+  and the router's pass.
 - The clock trunk rule (DR-10): three attempts are recorded (runs 13, 18 and
   the post-route rule of run 18); the best leaves 209 narrow segments, and the
   final database has 2,841.
