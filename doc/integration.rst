@@ -17,8 +17,8 @@ incrementally, again with no router violation. Outline, keep-out, pins and
 supply taps are read from run 21's routed database, and they are the same in
 the final database. Timing, loads, tap currents and antenna state come from the
 final database and from the views that ``make views`` built from it. The whole
-sign-off of run 21e had not reported when these figures were taken, so none of
-its results is quoted.
+sign-off of run 21e is open on slack, clock slew and SRAM input slew, and
+passes DRC, LVS, routing, antennas, drop and the rest.
 
 Outline and keep-out
 --------------------
@@ -121,7 +121,8 @@ north-west tap carries the most.
 The specification allows 1.6% (19.2 mV) of static drop inside the block at the
 workload's power, measured from these taps. The grid check read 1.600% on
 ``VDD`` and 1.492% on ``VSS`` at 1.25 times the workload, within its 2% at that
-load. Sign-off's own drop check on run 21e has not reported yet.
+load. Sign-off's own drop check on run 21e read 1.28% on ``VDD`` and 1.19% on
+``VSS`` at the workload's power, and passes.
 Electromigration on the Metal1 rails fails at 139.7% of the derated limit, and
 every other grid layer and via stays under 49%.
 
@@ -337,8 +338,10 @@ but ``m_axis_tready``, where it is a delay cell. Every output pin is driven by a
 buffer. Of the 95 input pin nets, 54 also carry antenna diodes of the block's
 own, 65 in all: one on 48 nets, two on four nets, three on one net and six on
 one net. OpenROAD's antenna check after the ECO's last route found no
-violating net or pin in the final database. The kit deck's antenna check in
-the whole sign-off of run 21e has not reported yet. The chip must protect its
+violating net or pin in the final database, and the kit deck's antenna check
+in the whole sign-off of run 21e passes. A stricter copy of the deck, which
+counts a diode only where the wiring joins it (``make antenna-strict``), marks
+33 places that have not been analysed yet. The chip must protect its
 own wires to the input pins against these gate areas.
 
 +--------------------------------+-------+---------------------------------------------+
@@ -410,8 +413,7 @@ with the SRAM views at 125 C, 25 C and -55 C. The SRAM Liberty is the flow's
 copy of the kit's, with ``A_DOUT``'s load limit read as 0.064 pF. On run 17 the
 slow SPEF differed from sign-off's only in its date line, and the SDC views
 equalled the constraints as sign-off read them apart from the unit of
-``set_load``. That comparison has not been made on run 21e, because its whole
-sign-off had not reported.
+``set_load``. That comparison has not been made on run 21e.
 
 The driving cell is left out of the models because the model generator keeps
 it: a ``sg13g2_buf_4`` on ``clk`` added 0.19 ns to both ends of the ``clk``
@@ -506,8 +508,8 @@ outline.
 Open items
 ----------
 
-- The whole sign-off of run 21e (DRC, LVS, the kit's antenna deck, drop, power
-  and timing) had not reported when these figures were taken.
+- The whole sign-off of run 21e is open on slack, clock slew at the typical
+  corner (187.6 ps at 3 pins) and slew at 6 SRAM input pins.
 - Timing fails at the slow corner: setup by 0.797 ns in func and by 0.100 ns in
   capture and shift, and hold by 0.005 ns, as read on the views. The ECO log
   gives the same func setup and hold after its last route and leaves 6 slew

@@ -173,4 +173,22 @@ pass of those two items stands unconfirmed.
 Whole sign-off
 --------------
 
-@WHOLE@
+``signoff run signoff/boonville_shp.toml -j 8 --record --out
+build/signoff/whole`` on the final database, 45 min 36 s (DRC 2,715 s), figures
+in ``runs/signoff.csv``: SIGNOFF OPEN, 27 passed. DRC (kit deck, no waiver),
+LVS, routing, antenna, IR (VDD 1.28%, VSS 1.19% against 1.6%), grid, power
+(114.1 mW), equivalence, gate-level simulation, bench, coverage, mutants,
+faults and goals pass. Open, all in pending:
+
+- slack: func setup -0.797 ns at the slow corner on 69 endpoints (TNS
+  -13.9 ns), hold -0.005 ns at the slow corner on one SRAM data pin, and
+  recovery from ``rst_n`` -0.100 ns in capture and shift;
+- electrical: 6 slew pins at SRAM inputs at the slow corner, worst
+  ``A_BIST_ADDR[3]`` of ``chroma_h1_1`` at 0.632 ns against 0.595 ns;
+- clocks: slew at the typical corner 187.6 ps at 3 register clock pins
+  against 150 ps.
+
+An earlier whole run on the round-2 database routed with the capacity
+adjustments was stopped in its DRC when the full-capacity route replaced
+that database; until then it had passed LVS, routing, antenna and IR (1.28%,
+1.19%), with setup at -1.641 ns.

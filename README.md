@@ -20,8 +20,8 @@ by scripts/layout_picture.py from the ECO variant's final DEF.
 given its tree and routed with no router violation in 1 h 45 min, and the ECO
 stage (scripts of commit 56e79fe) has repaired it in two rounds, each routed
 incrementally with no router violation and no antenna net, then filled and
-streamed. The whole `signoff run` on that database (@WHOLE@) is recorded in
-runs/signoff.csv and runs/013: SIGNOFF OPEN, @PASSED@ checks passing, with
+streamed. The whole `signoff run` on that database (`signoff run -j 8 --record --out build/signoff/whole`, 46 min) is recorded in
+runs/signoff.csv and runs/013: SIGNOFF OPEN, 27 checks passing, with
 slack, clocks and electrical open, each in signoff/pending. Functional setup
 misses by 0.797 ns on 69 endpoints. The ECO's repair sessions end within
 0.24 ns of closure, and the incremental route loses the rest by detouring the
@@ -51,7 +51,7 @@ Figures are from run 21 and its ECO (run 21e in the run table, whole sign-off in
 | Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 21e |
 | Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not shown met: `make clock-check` reads 298 ps and 1.697 ns at the slow corner with its own extraction, but OpenSTA with the flow's final SPEF reads 1,014 ps and 3.209 ns, and sign-off's paths show clock arrivals up to about 2.7 ns; the cause of the difference is not found (the check uses the platform's extraction rules and the flow's SDC, sign-off the kit's rules); sign-off's clock slew at the typical corner 187.6 ps at 3 pins against 150 ps | 21e |
 | Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,841 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations | 21e |
-| Routing | no violation | base route with no violation at the router's own iteration limit; both ECO routes with no violation and no antenna net; @ROUTING@ | 21e |
+| Routing | no violation | base route with no violation at the router's own iteration limit; both ECO routes with no violation and no antenna net; sign-off's routing, antenna, LVS and DRC (kit deck, no waiver) pass | 21e |
 | Global routing | no overflow | 102 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 21 |
 | Power | about 76 mW expected (plan) | 114.10 mW on the workload, typical corner, extracted (sum of sign-off's instance power table; the plan is corrected) | 21e |
 | IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.28%, VSS 1.19% against 1.6% at the workload; `make grid-check` at 1.25 x 114.10 mW: 1.600% VDD, 1.492% VSS | 21e |
