@@ -30,6 +30,25 @@ def main():
     for rule, count in sorted(counts.items()):
         print(f"  {rule:24} {count} markers")
 
+    # PLACES
+    # A marker on one gate repeats on every layer above the one that breaks
+    # the rule, since the deck checks the cumulative ratio per layer: the
+    # distinct gate polygons and the largest cumulative ratio at each.
+    places = {}
+    for item in items.findall("item"):
+        values = item.find("values")
+        texts = [value.text or "" for value in values.findall("value")] if values is not None else []
+        polygon = next((text for text in texts if text.startswith("polygon:")), None)
+        ratios = [float(text.split()[-1]) for text in texts if text.startswith("[#sum_m1_")]
+        if polygon is None or not ratios:
+            print(f"ANTENNA FAIL: a marker without a polygon or a cumulative ratio: {texts[:2]}")
+            return 1
+        places[polygon] = max(max(ratios), places.get(polygon, 0.0))
+    for polygon, ratio in sorted(places.items(), key=lambda entry: -entry[1]):
+        print(f"  {polygon[len('polygon: '):]}  worst cumulative ratio {ratio:.2f}")
+    if places:
+        print(f"{len(places)} gate polygons, worst cumulative ratio {max(places.values()):.2f}")
+
     total = sum(counts.values())
     if total:
         print(f"ANTENNA FAIL: {total} markers")

@@ -57,12 +57,20 @@ if {$::ctc(spef) ne ""} {
 } elseif {$routed > 0} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::ctc(rcx_rules)
+  # The extraction stays in the database until it is written out and read
+  # back: without this, the clocks were timed on pin loads alone (run 21e:
+  # 1.697 ns of insertion where sign-off's paths show up to 2.67 ns).
+  write_spef clock_tree.spef
+  read_spef clock_tree.spef
   puts "PARASITICS extracted from the routed wires"
 } else {
   source $::ctc(rc)
   estimate_parasitics -placement
   puts "PARASITICS estimated from placement"
 }
+puts ANNOTATION
+report_parasitic_annotation
+puts ANNOTATION_END
 set_propagated_clock [all_clocks]
 set clock [get_clocks -quiet $::ctc(clock)]
 if {$clock eq ""} { error "no clock $::ctc(clock) in the SDC" }
@@ -211,7 +219,12 @@ def judge_timing(log, arguments, say, failures):
     latest = max(arrivals, key=arrivals.get)
     skew_ps = (arrivals[latest] - arrivals[earliest]) * 1e3
 
-    say(f"Clock {arguments.clock}, {SLOW_CORNER}, propagated, parasitics {parasitics}")
+    annotation = re.search(r"^ANNOTATION$(.*?)^ANNOTATION_END$", log, re.M | re.S)
+    unannotated = re.search(r"Found (\d+) unannotated drivers", annotation.group(1) if annotation else "")
+    if not unannotated:
+        raise CannotRun("no parasitic annotation report in the session log")
+    say(f"Clock {arguments.clock}, {SLOW_CORNER}, propagated, parasitics {parasitics}, "
+        f"{unannotated.group(1)} drivers without parasitics")
     say(f"{'Sinks':24}{'Count':>7}{'Min ns':>9}{'Mean ns':>9}{'Max ns':>9}")
     for label, values in (("registers", registers), ("macro clock pins", macros), ("all", everything)):
         if values:
