@@ -744,3 +744,53 @@ proc size_slow_stages { label threshold } {
   puts "ECO $label: [dict size $drivers] drivers of stages over $threshold ns on failing paths,\
  $swapped swapped for a larger cell, $buffered given a buffer"
 }
+
+# Delay cells that hold repair put on paths that now miss setup are swapped
+# for a shorter one, sg13g2_dlygate4sd3_1 to sd2 to sd1, while every hold
+# path through the cell keeps HOLD_SLACK_MARGIN at both corners. On run 21e
+# the worst setup path ran from m_axis_tready through an sd3 cell (0.85 ns)
+# into a buffer tree that setup repair had added later.
+proc eco_trim_delay_cells { label } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set report $::env(OBJECTS_DIR)/eco_delay_cells.rpt
+  report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_SETUP_MARGIN) -format full > $report
+  set input [open $report]
+  set cells [dict create]
+  while {[gets $input line] >= 0} {
+    if {[regexp {\s(\S+)/X \((sg13g2_dlygate4sd[23]_1)\)} $line -> name master]} {
+      dict set cells $name $master
+    }
+  }
+  close $input
+  file delete $report
+  set order {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1}
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set trimmed 0
+  dict for {name master} $cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} { continue }
+    set pin [get_pins -quiet $name/X]
+    if {[llength $pin] != 1} { continue }
+    set kept $master
+    foreach shorter [lrange $order [expr {[lsearch $order $master] + 1}] end] {
+      $inst swapMaster [$db findMaster $shorter]
+      set ok 1
+      foreach corner {slow fast} {
+        set paths [find_timing_paths -through $pin -path_delay min -corner $corner]
+        if {[llength $paths] && [get_property [lindex $paths 0] slack] < $margin} { set ok 0 }
+      }
+      if {!$ok} {
+        $inst swapMaster [$db findMaster $kept]
+        break
+      }
+      set kept $shorter
+    }
+    if {$kept ne $master} {
+      incr trimmed
+      puts "ECO $label: delay cell $name $master -> $kept"
+    }
+  }
+  puts "ECO $label: [dict size $cells] delay cells on paths within the setup margin, $trimmed made shorter"
+}

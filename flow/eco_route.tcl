@@ -9,14 +9,14 @@ eco_split_clock_nets eco_clock_split_route
 global_connect
 
 # ROUTING LAYERS
-# Same layers as route_layers.tcl and macro_layers.tcl. The first round keeps
-# the base route's capacity adjustments. The last round routes its few
-# changes with each layer's full capacity: with the adjustments, the
-# incremental route left the touched nets only detours through the crowded
-# channels (run 21's second round: -1.641 ns with them, -0.797 ns without,
-# from the same repaired database).
+# Same layers as route_layers.tcl and macro_layers.tcl. A round named in
+# ECO_FULL_CAPACITY_ROUNDS (flow.mk) routes its changes with each layer's
+# full capacity, the others with the base route's adjustments: with the
+# adjustments, the incremental route left the touched nets only detours
+# through the crowded channels (run 21's second round: -1.641 ns with them,
+# -0.797 ns without, from the same repaired database).
 set adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.1 TopMetal1 0.1}
-if {$::env(ECO_LAST_ROUND)} {
+if {$::env(ECO_FULL_CAPACITY)} {
   set adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0 TopMetal1 0}
 }
 foreach {layer adjustment} $adjustments {

@@ -62,12 +62,20 @@ route: cts
 # OpenROAD sessions chained through files in a variant's objects folder, and
 # routes the changes incrementally. The incremental route detours in the
 # crowded channels, so a second round repairs the first round's routed and
-# extracted database in the same way, with far fewer changes. The flow's
-# finishing steps (density fill, final report and extraction, GDS) run on the
-# last round's variant. The ECO is redone when its scripts, the mode
-# constraints or the routed database change in content.
+# extracted database in the same way, with far fewer changes, and two more
+# repair by sizing alone (the drivers of the nets that the second round's
+# route lengthened, and the delay cells on paths that miss setup). The flow's finishing steps (density fill,
+# final report and extraction, GDS) run on the last round's variant. The ECO
+# is redone when its scripts, the mode constraints or the routed database
+# change in content.
 ECO_VARIANT = eco
-ECO_ROUNDS = eco_1 $(ECO_VARIANT)
+ECO_ROUNDS = eco_1 eco_2 eco_3 $(ECO_VARIANT)
+# Rounds that route with each layer's full capacity (eco_route.tcl), and
+# rounds that repair by sizing alone (eco_func.tcl). Routing the first round
+# at full capacity was worse (run 21: -1.883 ns after its route, against
+# -1.739 ns with the adjustments).
+ECO_FULL_CAPACITY_ROUNDS = eco_2 eco_3 $(ECO_VARIANT)
+ECO_SIZE_ROUNDS = eco_3 $(ECO_VARIANT)
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
 # Setup margin of the ECO's repairs, for the nets that routing makes longer
@@ -88,7 +96,7 @@ FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 eco: route
 	mkdir -p $(ECO_RESULTS)
-	sum=`{ cat $(ECO_SOURCES); echo $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_BAR_PITCH) $(ECO_BAR_WIDTH); } | sha1sum | cut -c1-40`; \
+	sum=`{ cat $(ECO_SOURCES); echo $(ECO_ROUNDS) $(ECO_FULL_CAPACITY_ROUNDS) $(ECO_SIZE_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_BAR_PITCH) $(ECO_BAR_WIDTH); } | sha1sum | cut -c1-40`; \
 	if [ "$$sum" != "`cat $(ECO_RESULTS)/eco.sources 2>/dev/null`" ]; then \
 		rm -f $(ECO_RESULTS)/eco.sources; \
 		source=$(FLOW_RESULTS); \
@@ -98,8 +106,9 @@ eco: route
 			for session in base split func capture shift route; do \
 				script=eco_$$session.tcl; mode=; \
 				case $$session in base) script=eco.tcl;; capture|shift) script=eco_test.tcl; mode=$$session;; esac; \
-				last=0; [ $$variant = $(ECO_VARIANT) ] && last=1; \
-				env ECO_SOURCE=$$source ECO_MODE=$$mode ECO_LAST_ROUND=$$last $(ECO_ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/$$script \
+				full=0; case " $(ECO_FULL_CAPACITY_ROUNDS) " in *" $$variant "*) full=1;; esac; \
+				size=0; case " $(ECO_SIZE_ROUNDS) " in *" $$variant "*) size=1;; esac; \
+				env ECO_SOURCE=$$source ECO_MODE=$$mode ECO_FULL_CAPACITY=$$full ECO_SIZE_ONLY=$$size $(ECO_ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/$$script \
 					RUN_LOG_NAME_STEM=5_4_eco_$$session || exit 1; \
 			done; \
 			test -f $$results/5_route.odb || { echo "ECO wrote no 5_route.odb in $$variant"; exit 1; }; \
