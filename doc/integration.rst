@@ -10,15 +10,18 @@ TAP instructions are defined in the boonville-shp interface specification, and
 the algorithm and schedule in the boonville-shp specification. These notes give
 what the chip team needs to place, connect, time and sign off the block.
 
-The block is not signed off. The figures below come from run 21 and its ECO
-(run 21e). Run 21 was placed, given its tree and routed with no router
-violation, and the ECO stage repaired it in two rounds and routed it
-incrementally, again with no router violation. Outline, keep-out, pins and
-supply taps are read from run 21's routed database, and they are the same in
-the final database. Timing, loads, tap currents and antenna state come from the
-final database and from the views that ``make views`` built from it. The whole
-sign-off of run 21e is open on slack, clock slew and SRAM input slew, and
-passes DRC, LVS, routing, antennas, drop and the rest.
+The block is signed off: the whole sign-off of release 1.0 (run 22, the
+release run from a clean checkout) gives SIGNOFF PASS. Run 22 repeats run
+21's flow bit for bit to the routed database, and its ECO stage repairs that
+database in four rounds (two repair rounds and two sizing rounds), each routed
+incrementally with no router violation. Outline, keep-out, pins and supply
+taps are read from run 21's routed database, and they are the same in the
+final database. Timing and the read-back figures come from run 22's final
+database and the views that ``make views`` built from it. Figures still
+marked run 21e (the ECO database before the sizing rounds: the clock paths of
+the models, the tap currents, the pin loads, the antenna state) were not
+measured again on run 22; its placement and route differ from run 21e's only
+in the 168 instances that the sizing rounds changed.
 
 Outline and keep-out
 --------------------
@@ -88,7 +91,7 @@ a tap sit side by side across the edge.
 
 The load for the taps is 1.25 times the larger of two typical-corner powers.
 The workload draws 114.1 mW in the instance power table of run 21e's whole
-sign-off, and the BIST window drew 112.2 mW in run 17's netlist BIST, which has
+sign-off (114.15 mW in run 22's), and the BIST window drew 112.2 mW in run 17's netlist BIST, which has
 not been repeated on run 21e. The load is therefore 142.6 mW, or 118.9 mA a rail
 at 1.20 V.
 
@@ -123,8 +126,8 @@ workload's power, measured from these taps. The grid check read 1.600% on
 ``VDD`` and 1.492% on ``VSS`` at 1.25 times the workload, within its 2% at that
 load. Sign-off's own drop check on run 21e read 1.28% on ``VDD`` and 1.19% on
 ``VSS`` at the workload's power, and passes.
-Electromigration on the Metal1 rails fails at 139.7% of the derated limit, and
-every other grid layer and via stays under 49%.
+Electromigration on the Metal1 rails fails at 139.7% of the derated limit
+(138.9% on run 22), and every other grid layer and via stays under 49%.
 
 Clocks
 ------
@@ -341,7 +344,8 @@ one net. OpenROAD's antenna check after the ECO's last route found no
 violating net or pin in the final database, and the kit deck's antenna check
 in the whole sign-off of run 21e passes. A stricter copy of the deck, which
 counts a diode only where the wiring joins it (``make antenna-strict``), marks
-33 places that have not been analysed yet. The chip must protect its
+7 gate polygons in three cells inside the block on run 21e's GDS, at
+cumulative ratios of 200.03 to 200.80 against 200 (runs/014). The chip must protect its
 own wires to the input pins against these gate areas.
 
 +--------------------------------+-------+---------------------------------------------+
@@ -442,9 +446,9 @@ Limits of the timing models
 - Power figures are typical-corner only (114.1 mW workload in run 21e's whole
   sign-off power table, 112.2 mW BIST window in run 17). The models carry no
   power, and no slow or fast power was measured.
-- The models inherit run 21e's timing, which at the slow corner fails setup by
-  0.797 ns in func and 0.100 ns in capture and shift, and hold by 0.005 ns in
-  every mode.
+- The models inherit run 22's timing, which meets setup with +0.101 ns in
+  func and +0.115 ns in capture and shift at the slow corner, and hold with
+  +0.031 ns at the fast corner, in every mode.
 
 Read-back test
 --------------
@@ -471,19 +475,19 @@ unreadable one:
   Every driver that carries a load must be annotated, no SPEF name may be
   unknown, and each clock must have a setup path.
 
-On run 21e's views the test passed:
+On run 22's views (the release run) the test passed:
 
 +-------------------------+----------------+---------------+--------------------+-------------------+
 | Corner, mode            | clk setup/hold | ring_clk      | jtag_tck           | Unannotated       |
 |                         | (ns)           | setup/hold    | setup/hold         | drivers           |
 +=========================+================+===============+====================+===================+
-| slow, func              | -0.797 / -0.005| 4.607 / 0.439 | 3.426 / 0.223      | 444, none loaded  |
+| slow, func              | 0.101 / 0.178  | 4.606 / 0.438 | 3.426 / 0.223      | 444, none loaded  |
 +-------------------------+----------------+---------------+--------------------+-------------------+
-| slow, capture and shift | -0.100 / -0.005| 2.692 / 0.439 | 3.426 / 0.223      | 444, none loaded  |
+| slow, capture and shift | 0.115 / 0.178  | 2.696 / 0.438 | 3.426 / 0.223      | 444, none loaded  |
 +-------------------------+----------------+---------------+--------------------+-------------------+
-| typical, func           | 1.123 / 0.016  | 5.725 / 0.256 | 5.007 / 0.122      | 444, none loaded  |
+| typical, func           | 1.379 / 0.100  | 5.723 / 0.255 | 5.007 / 0.122      | 444, none loaded  |
 +-------------------------+----------------+---------------+--------------------+-------------------+
-| fast, func              | 1.845 / 0.004  | 6.356 / 0.151 | 5.908 / 0.064      | 444, none loaded  |
+| fast, func              | 2.029 / 0.031  | 6.355 / 0.151 | 5.908 / 0.064      | 444, none loaded  |
 +-------------------------+----------------+---------------+--------------------+-------------------+
 
 The 444 unannotated drivers are the tree's dummy loads (``clkload`` cells),
@@ -508,17 +512,17 @@ outline.
 Open items
 ----------
 
-- The whole sign-off of run 21e is open on slack, clock slew at the typical
-  corner (187.6 ps at 3 pins) and slew at 6 SRAM input pins.
-- Timing fails at the slow corner: setup by 0.797 ns in func and by 0.100 ns in
-  capture and shift, and hold by 0.005 ns, as read on the views. The ECO log
-  gives the same func setup and hold after its last route and leaves 6 slew
-  pins.
-- The ``clk`` tree is over the plan's skew and insertion delay at the slow
-  corner (see Clocks). The project's clock check reads 298 ps and 1.697 ns on
-  the final database with its own extraction, but 1,014 ps and 3.209 ns with
-  the flow's SPEF of the same database, which agrees with the views. Why the
-  check's own extraction gives the smaller figures is not known.
+- The whole sign-off of release 1.0 passes. The project's own checks leave
+  three items open: the plan's clock skew and insertion (1,116 ps and
+  3.312 ns at the slow corner on run 22, against 300 ps and 2.5 ns; timing
+  closes with this tree), the clock trunk width rule (DR-10), and
+  electromigration on the Metal1 rails (138.9% of the derated limit on
+  run 22).
+- The chip's clock tree must balance the block's ``clk`` insertion delay (see
+  Clocks); its spread across the block's registers is about 1.1 ns.
+- The strict antenna deck found 7 gate polygons at cumulative ratios of
+  200.03 to 200.80 against 200 on run 21e's GDS (see Antenna state at the
+  block edge); sign-off's antenna check passes.
 - The simulation netlist leaves out the 3,848 antenna diodes that the SPEF
   names. Timed with it, 214 drivers lose part of their net's parasitics, so the
   physical netlist must be used with the SPEF.

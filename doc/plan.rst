@@ -792,8 +792,19 @@ from the buffer behind the ``clk`` pin, through the root, to the last level
 before the leaf buffers. The outer rows' capture registers are reached through
 the inner rows' gaps or over the inner rows on TopMetal1. Leaf clusters have at most 8 sinks
 (the Liberty fanout limit). Each macro's clock pin and its capture register sit
-on one leaf net where possible. We plan at most 300 ps of skew and at most 2.5 ns
-of insertion delay at the slow corner.
+on one leaf net where possible. We planned at most 300 ps of skew and at most
+2.5 ns of insertion delay at the slow corner.
+
+Measured on the release database with the clocks timed on the extracted
+wires (``make clock-check``), the ``clk`` tree has 1,116 ps of skew and
+3.312 ns of insertion at the slow corner: 13 to 15 levels of
+``sg13g2_buf_8`` from the port, with chains of two or three buffers where the
+tree builder covered distance, and the latest sinks at the ``chroma_h0_0``
+SRAM. Neither planned figure is met. Closure does not need them: the port
+budgets count from the mean clock arrival at the registers, and sign-off's
+setup, hold, port skew and clock slew pass in every mode and corner with this
+tree. The figures are kept as the aim of a designed tree top with fewer
+levels, not as limits of this release.
 
 Size
 ----

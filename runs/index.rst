@@ -112,3 +112,16 @@ fill.
 |     |          | GDS, views, whole     |        |         |         |          |     |           |                                  |
 |     |          | sign-off              |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 21t | 2feed94  | ECO trials on run 21: | +0.085 | 0       | +0.040  |          | 0   |           | Sizing rounds and release 1.0    |
+|     |          | round 1 at full       |        |         |         |          |     |           |                                  |
+|     |          | capacity; sizing      |        |         |         |          |     |           |                                  |
+|     |          | rounds on run 21e     |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 22  | 139340d  | release run: run 21's | +0.101 | 0       | +0.031  | 102      | 0   |           | Sizing rounds and release 1.0    |
+|     |          | flow from a clean     |        |         |         |          |     |           |                                  |
+|     |          | checkout (bit for bit |        |         |         |          |     |           |                                  |
+|     |          | the same route), ECO  |        |         |         |          |     |           |                                  |
+|     |          | in four rounds, GDS,  |        |         |         |          |     |           |                                  |
+|     |          | views, whole sign-off |        |         |         |          |     |           |                                  |
+|     |          | (SIGNOFF PASS)        |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

@@ -11,51 +11,53 @@ tested through an IEEE 1149.1 TAP, memory BIST and full scan.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run 21 after the ECO: macros by instance, standard cells as a
-density shade, the TopMetal1 supply grid (the Metal5 bars are not drawn), the
-pin edges by interface and the keep-out at the south-west corner. It is drawn
-by scripts/layout_picture.py from the ECO variant's final DEF.
+The picture is the release run's final database: macros by instance,
+standard cells as a density shade, the TopMetal1 supply grid (the Metal5 bars
+are not drawn), the pin edges by interface and the keep-out at the
+south-west corner. It is drawn by scripts/layout_picture.py from the ECO
+variant's final DEF.
 
-**The block is not signed off.** Run 21 (flow of commit 021a0a8) is placed,
-given its tree and routed with no router violation in 1 h 45 min, and the ECO
-stage (scripts of commit 56e79fe) has repaired it in two rounds, each routed
-incrementally with no router violation and no antenna net, then filled and
-streamed. The whole `signoff run` on that database (`signoff run -j 8 --record --out build/signoff/whole`, 46 min) is recorded in
-runs/signoff.csv and runs/013: SIGNOFF OPEN, 27 checks passing, with
-slack, clocks and electrical open, each in signoff/pending. Functional setup
-misses by 0.797 ns on 69 endpoints. The ECO's repair sessions end within
-0.24 ns of closure, and the incremental route loses the rest by detouring the
-rerouted nets through the crowded channels between the macro rows. Routing
-the last round with each layer's full capacity took that loss from 1.40 to
-0.56 ns (-1.641 ns with the base route's capacity adjustments, runs/013). The hand-off views are
-built from this database and read back.
+**Signed off: SIGNOFF PASS** (release 1.0, below). The release run built the
+block from a clean checkout with an empty build folder: synthesis, placement,
+tree and route with no router violation (96 min), the ECO stage in four
+rounds, each routed incrementally with no router violation and no antenna net
+(97 min), the hand-off views, and the whole `signoff run -j 8 --record --out
+build/signoff/whole` (SIGNOFF PASS, 30 checks passing, figures in
+runs/signoff.csv and runs/014). Setup closes with +0.101 ns at the slow corner
+and hold with +0.031 ns at the fast corner in every mode; DRC (kit deck, no
+waiver), LVS, antennas and drop pass. Three of the project's own checks fail
+and stay open in signoff/pending: the plan's clock skew and insertion and the
+trunk width rule (DR-10), electromigration on the Metal1 rails, and the
+strict antenna deck (worst ratio 200.80 against 200).
 
 ## Targets
 
-Figures are from run 21 and its ECO (run 21e in the run table, whole sign-off in runs/signoff.csv) unless the run column says otherwise.
+Figures are from the release run (run 22 in the run table: run 21's flow from a clean checkout, the ECO in four rounds, the whole sign-off recorded in runs/signoff.csv) unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.259 ns; sign-off after the ECO: func setup -0.797 ns on 69 endpoints, TNS -13.9 ns (before the ECO: -2.80 ns, the ECO's own extraction); capture and shift recovery from `rst_n` -0.100 ns | 21e |
-| Hold | no violation after repair | sign-off after the ECO: -0.005 ns at the slow corner on one SRAM data pin in every mode; the fast corner passes (+0.004 ns) | 21e |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.259 ns; sign-off after the ECO: setup +0.101 ns in func and +0.115 ns in capture and shift at the slow corner (before the ECO: -2.80 ns, the ECO's own extraction) | 22 |
+| Hold | no violation after repair | sign-off after the ECO: +0.031 ns at the fast corner, +0.178 ns at the slow corner, in every mode | 22 |
 | Throughput | 2,048 cycles a tile | 2,048 (`FIGURE tile_cycles` of `test=workload`) | bench |
-| Function | bench passes, 90% coverage, mutant bars | sign-off's bench, coverage and mutants pass; both mutant survivors argued equivalent in the verification plan | 21e |
-| Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv and gatesim pass on the final netlist | 21e |
-| Size | about 32,000 cells | 50,535 placed cells without buffers, 90,034 synthesised cells with ABC's buffers | 21 |
-| Outline | twice as wide as tall, 52% utilisation | core 2,993 x 1,501 um, die 3,243 x 1,622 um, derived at RTL freeze; 50.8% placed | 21 |
-| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire on the final database; blockage on every layer (`make check-targets`) | 21e |
-| Pin edges | stream in west, out east, ring and TAP north | as specified (`make check-targets`, and the LEF view by `make views-check`) | 21e |
-| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 | 21e |
-| Scan | 8 balanced chains, full scan | 8 chains of 868 flops (`make check-targets`); shift through every chain passed on the final netlist (`make scan-shift`) | 21e |
-| Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 21e |
-| Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 21e |
-| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not shown met: `make clock-check` reads 298 ps and 1.697 ns at the slow corner with its own extraction, but OpenSTA with the flow's final SPEF reads 1,014 ps and 3.209 ns, and sign-off's paths show clock arrivals up to about 2.7 ns; the cause of the difference is not found (the check uses the platform's extraction rules and the flow's SDC, sign-off the kit's rules); sign-off's clock slew at the typical corner 187.6 ps at 3 pins against 150 ps | 21e |
-| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,841 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations | 21e |
-| Routing | no violation | base route with no violation at the router's own iteration limit; both ECO routes with no violation and no antenna net; sign-off's routing, antenna, LVS and DRC (kit deck, no waiver) pass | 21e |
-| Global routing | no overflow | 102 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 21 |
-| Power | about 76 mW expected (plan) | 114.10 mW on the workload, typical corner, extracted (sum of sign-off's instance power table; the plan is corrected) | 21e |
-| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.28%, VSS 1.19% against 1.6% at the workload; `make grid-check` at 1.25 x 114.10 mW: 1.600% VDD, 1.492% VSS | 21e |
-| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails at 139.7% of the derated limit at (1226.9, 241.9) um (fail; 155.4% after run 18's ECO); Metal5 48.8%, every other layer and via under 31% (`make grid-check` at 1.25 x 114.10 mW) | 21e |
+| Function | bench passes, 90% coverage, mutant bars | sign-off's bench, coverage and mutants pass; both mutant survivors argued equivalent in the verification plan | 22 |
+| Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv and gatesim pass on the final netlist | 22 |
+| Size | about 32,000 cells | 50,535 placed cells without buffers, 90,034 synthesised cells with ABC's buffers | 22 |
+| Outline | twice as wide as tall, 52% utilisation | core 2,993 x 1,501 um, die 3,243 x 1,622 um, derived at RTL freeze; 50.8% placed | 22 |
+| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire on the final database; blockage on every layer (`make check-targets`) | 22 |
+| Pin edges | stream in west, out east, ring and TAP north | as specified (`make check-targets`, and the LEF view by `make views-check`) | 22 |
+| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 | 22 |
+| Scan | 8 balanced chains, full scan | 8 chains of 868 flops (`make check-targets`); shift through every chain passed on the final netlist (`make scan-shift`) | 22 |
+| Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 22 |
+| Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 22 |
+| Clock slew | sign-off's clock checks | pass; 142.7 ps at the typical corner against 150 ps | 22 |
+| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not met: `make clock-check`, with the clocks timed on the extracted wires, reads 1,116 ps and 3.312 ns at the slow corner (the check read 298 ps and 1.697 ns on run 21e before it was corrected: it had timed pin loads alone). Timing closes with this tree; the plan keeps the figures as an aim (runs/014) | 22 |
+| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,974 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations | 22 |
+| Routing | no violation | base route with no violation at the router's own iteration limit; all four ECO routes with no violation and no antenna net; sign-off's routing, antenna, LVS and DRC (kit deck, no waiver) pass | 22 |
+| Antennas (strict deck) | below the kit's ratio limit | sign-off's antenna check and the router's pass; the stricter copy of the kit's deck (`make antenna-strict`) on run 21e's GDS found 7 gate polygons in three cells at cumulative ratios of 200.03 to 200.80 against 200 (fail, not repaired) | 21e |
+| Global routing | no overflow | 102 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 22 |
+| Power | about 76 mW expected (plan) | 114.15 mW on the workload, typical corner, extracted (sign-off's power table; the plan is corrected) | 22 |
+| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.28%, VSS 1.19% against 1.6% at the workload; `make grid-check` at 1.25 x 114.15 mW: 1.600% VDD, 1.492% VSS | 22 |
+| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | Metal1 rails at 138.9% of the derated limit at (1226.9, 241.9) um (fail); Metal5 48.8%, every other layer and via under 31% (`make grid-check` at 1.25 x 114.15 mW) | 22 |
 | BIST power (DR-8) | below the workload's | 112.2 mW in half 0's March window against 111.8 mW (ratio 1.004); the grid check is sized on the larger | 17 |
 
 Run numbers refer to the run table in runs/. This is a flat block, so flat
@@ -103,47 +105,47 @@ Test command (what CI runs): `make ci`.
 
 ## Open items
 
-Each failing item of the whole sign-off run on the ECO database is in
-signoff/pending with its figure, and each failing own check under a key of
-its own. By class:
+The whole sign-off passes. Each failing own check is in signoff/pending under
+a key of its own:
 
-- Timing: func setup -0.797 ns at the slow corner on 69 endpoints, hold
-  -0.005 ns at the slow corner on one SRAM data pin, and recovery from
-  `rst_n` -0.100 ns in capture and shift. The repair sessions end near
-  closure on Steiner estimates of the nets they touch, and the incremental
-  route of those nets then detours them (one net from 889 to 1,429 um with
-  the same pins). A second round repaired the first's routed database and met
-  the same effect, so the rounds do not converge; routing the last round with
-  each layer's full capacity took the loss from 1.4 to 0.56 ns. The next
-  attempt is to route the first round that way too, or the repaired database
-  in full, and to judge it at global route with parasitics from the guides.
-- Electrical: 6 slew pins at SRAM inputs at the slow corner (worst 0.632 ns
-  against the macro's 0.595 ns).
-- Clock slew at the typical corner: 187.6 ps at 3 register clock pins against
-  150 ps (721.7 ps at 35 pins after run 18's ECO).
-- Clock tree skew and insertion: the own clock check passes them (298 ps,
-  1.697 ns), but timing with the flow's final SPEF reads 1,014 ps and
-  3.209 ns; until the difference is explained the plan's 300 ps and 2.5 ns
-  are not shown met.
-- The strict antenna deck (`make antenna-strict`) on the final GDS: 33 Ant.b
-  markers on Metal3 to TopMetal2, not yet analysed; sign-off's antenna check
-  and the router's pass.
+- Clock tree skew and insertion (`make clock-check`): 1,116 ps and 3.312 ns
+  at the slow corner against the plan's 300 ps and 2.5 ns. The tree has 13 to
+  15 levels of `sg13g2_buf_8` from the port, with chains of buffers where the
+  tree builder covered distance. Sign-off's slack, port skew and clock slew
+  pass with it, so closure does not need the plan's figures; the plan keeps
+  them as the aim of a designed tree top.
 - The clock trunk rule (DR-10): three attempts are recorded (runs 13, 18 and
   the post-route rule of run 18); the best leaves 209 narrow segments, and the
-  final database has 2,841.
-- Electromigration on the Metal1 rails (own grid check). The straps that span
-  the core were joined to the north edge bars only; the ECO now joins their
-  south ends too, which took Metal1 from 172.5% to 138.5% on the placed
-  database. The rest is current along the rails between straps at different
-  voltages next to the south inner row, which the solver's model of the cell
-  supply pins overstates (runs/013). The floorplan script still joins only
-  the north ends.
-- The ECO of run 21 was run by hand, session by session in the order and
-  with the scripts and settings that `make eco` uses (the route stages by
-  `make route` at commit 021a0a8, whose flow files are unchanged since), and
-  the stage's content hash was written afterwards. The last round's route
-  session ran as a trial at 4 threads with the full-capacity setting before
-  it was committed; `make` runs it at 8, so a rebuild is not bit-identical. The release run from a
-  clean checkout (`make signoff`) has not been made.
+  release database has 2,974.
+- Electromigration on the Metal1 rails (`make grid-check`): 138.9% of the
+  derated limit beside the south inner row. The straps that span the core are
+  joined to the north edge bars by the floorplan and to the south ones by the
+  ECO; the rest is current along the rails between straps at different
+  voltages, which the solver's model of the cell supply pins overstates
+  (runs/013). The floorplan script still joins only the north ends.
+- The strict antenna deck (`make antenna-strict`), run on run 21e's GDS: 7
+  gate polygons in three cells at cumulative ratios of 200.03 to 200.80
+  against 200, with no diode on their nets; sign-off's and the router's
+  antenna checks pass. Not repaired, and not run on the release GDS.
 - The two surviving mutants are argued equivalent in the verification plan,
   not proved.
+- The release run's checkout was moved twice between its steps (see Release
+  1.0), and the ECO trials that chose the four rounds ran by hand at 4 to 6
+  threads with the scripts of their time (runs/014).
+
+## Release 1.0
+
+Release 1.0 is commit 139340d. The release run started from a clean checkout
+of commit 4dffadf in a new worktree with an empty build folder and ran
+`make route` (96 min 19 s; the routed database is bit for bit run 21's); the
+checkout was moved to commit 2feed94 (ECO scripts) for `make gds` (the ECO
+in four rounds and the finishing steps, 96 min 34 s, no earlier stage redone)
+and to commit 139340d (signoff/pending) for `make signoff` (views, the whole
+sign-off with `--record` and the own checks, 56 min 17 s). The whole
+sign-off gave SIGNOFF PASS with 30 checks passing; the own checks gave
+check-targets, scan-shift, reset-xcheck, bist-netlist and views-check PASS,
+clock-check and grid-check FAIL as listed above. The commits after 139340d
+change documents, the run record and runs/signoff.csv only. The release
+contains the RTL, the flow and ECO scripts, constraints, sign-off
+configuration and the own checks; `make signoff` rebuilds the GDS, the views
+and every figure above from them. Record: runs/014.
