@@ -131,8 +131,10 @@ typical-corner SRAM Liberty and are estimates.
 |       | bands each need a VDD strap.                                    |          | every macro type has a VDD strap on both bands; the gain macros  |                                                            |
 |       |                                                                 |          | get two pairs. The plan states the offsets.                      |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-22 | At the plan's 2.5 ns insertion the east output registers leave  | medium   | The plan's insertion target stands; measured insertion is        | sign-off ``slack`` (port budgets) and ``make clock-check`` |
-|       | 0.06 ns of the output budget (3.25 ns).                         |          | 1.71 ns (run 17, extracted), which leaves 0.8 ns.                | on the final database                                      |
+| DR-22 | At the plan's 2.5 ns insertion the east output registers leave  | medium   | Measured insertion is 3.312 ns (run 22, clocks timed on the      | sign-off ``slack`` (port budgets) and ``make clock-check`` |
+|       | 0.06 ns of the output budget (3.25 ns).                         |          | extracted wires; run 17's 1.71 ns had pin loads only). The port  | on the final database                                      |
+|       |                                                                 |          | budgets count from the mean clock arrival, and sign-off's slack  |                                                            |
+|       |                                                                 |          | passes with it; the plan's 2.5 ns stays an aim, not met.         |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-23 | The plan's 610 nets a field cannot be derived from the pin      | low      | Corrected to 473 to 529 nets a field (the BIST byte mask and     | plan, section Floorplan                                    |
 |       | lists, which give 473 to 529.                                   |          | tied pins left out).                                             |                                                            |

@@ -653,7 +653,12 @@ Clock tree
 Liberty (``slow_1p08V_125C``, the macros' views included), and sets every
 clock propagated. On a tree database the parasitics are estimated from the
 placement with the platform's layer RC. On a routed database they are
-extracted with OpenRCX and the platform's rules, unless a SPEF is given.
+extracted with OpenRCX and the platform's rules, written out as SPEF and read
+back, unless a SPEF is given. Until run 22 the check did not read the
+extraction back, so the timer saw pin loads only: on run 21e it read 298 ps
+and 1.697 ns where the corrected check reads 1,014 ps and 3.209 ns. The
+report now gives the number of drivers without parasitics, and a session log
+without that report stops the check.
 
 - Insertion delay is the latest rising arrival of ``clk`` at a register clock
   pin or a macro clock pin (``A_CLK``, ``A_BIST_CLK``). Its limit is 2.5 ns.
