@@ -344,7 +344,8 @@ one net. OpenROAD's antenna check after the ECO's last route found no
 violating net or pin in the final database, and the kit deck's antenna check
 in the whole sign-off of run 21e passes. A stricter copy of the deck, which
 counts a diode only where the wiring joins it (``make antenna-strict``), marks
-7 gate polygons in three cells inside the block on run 21e's GDS, at
+7 gate polygons in three cells inside the block on run 22's GDS, as on run
+21e's, at
 cumulative ratios of 200.03 to 200.80 against 200 (runs/014). The chip must protect its
 own wires to the input pins against these gate areas.
 
@@ -521,7 +522,7 @@ Open items
 - The chip's clock tree must balance the block's ``clk`` insertion delay (see
   Clocks); its spread across the block's registers is about 1.1 ns.
 - The strict antenna deck found 7 gate polygons at cumulative ratios of
-  200.03 to 200.80 against 200 on run 21e's GDS (see Antenna state at the
+  200.03 to 200.80 against 200 on run 22's GDS (see Antenna state at the
   block edge); sign-off's antenna check passes.
 - The simulation netlist leaves out the 3,848 antenna diodes that the SPEF
   names. Timed with it, 214 drivers lose part of their net's parasitics, so the

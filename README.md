@@ -53,7 +53,7 @@ Figures are from the release run (run 22 in the run table: run 21's flow from a 
 | Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not met: `make clock-check`, with the clocks timed on the extracted wires, reads 1,116 ps and 3.312 ns at the slow corner (the check read 298 ps and 1.697 ns on run 21e before it was corrected: it had timed pin loads alone). Timing closes with this tree; the plan keeps the figures as an aim (runs/014) | 22 |
 | Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,974 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations | 22 |
 | Routing | no violation | base route with no violation at the router's own iteration limit; all four ECO routes with no violation and no antenna net; sign-off's routing, antenna, LVS and DRC (kit deck, no waiver) pass | 22 |
-| Antennas (strict deck) | below the kit's ratio limit | sign-off's antenna check and the router's pass; the stricter copy of the kit's deck (`make antenna-strict`) on run 21e's GDS found 7 gate polygons in three cells at cumulative ratios of 200.03 to 200.80 against 200 (fail, not repaired) | 21e |
+| Antennas (strict deck) | below the kit's ratio limit | sign-off's antenna check and the router's pass; the stricter copy of the kit's deck (`make antenna-strict`) on the release GDS found 7 gate polygons in three cells at cumulative ratios of 200.03 to 200.80 against 200, as on run 21e's (fail, not repaired) | 22 |
 | Global routing | no overflow | 102 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 22 |
 | Power | about 76 mW expected (plan) | 114.15 mW on the workload, typical corner, extracted (sign-off's power table; the plan is corrected) | 22 |
 | IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.28%, VSS 1.19% against 1.6% at the workload; `make grid-check` at 1.25 x 114.15 mW: 1.600% VDD, 1.492% VSS | 22 |
@@ -123,10 +123,10 @@ a key of its own:
   ECO; the rest is current along the rails between straps at different
   voltages, which the solver's model of the cell supply pins overstates
   (runs/013). The floorplan script still joins only the north ends.
-- The strict antenna deck (`make antenna-strict`), run on run 21e's GDS: 7
+- The strict antenna deck (`make antenna-strict`) on the release GDS: 7
   gate polygons in three cells at cumulative ratios of 200.03 to 200.80
   against 200, with no diode on their nets; sign-off's and the router's
-  antenna checks pass. Not repaired, and not run on the release GDS.
+  antenna checks pass. Not repaired.
 - The two surviving mutants are argued equivalent in the verification plan,
   not proved.
 - The release run's checkout was moved twice between its steps (see Release
@@ -144,7 +144,8 @@ and to commit 139340d (signoff/pending) for `make signoff` (views, the whole
 sign-off with `--record` and the own checks, 56 min 17 s). The whole
 sign-off gave SIGNOFF PASS with 30 checks passing; the own checks gave
 check-targets, scan-shift, reset-xcheck, bist-netlist and views-check PASS,
-clock-check and grid-check FAIL as listed above. The commits after 139340d
+clock-check and grid-check FAIL as listed above; `make antenna-strict` on
+the release GDS afterwards FAIL (the 7 gate polygons above). The commits after 139340d
 change documents, the run record and runs/signoff.csv only. The release
 contains the RTL, the flow and ECO scripts, constraints, sign-off
 configuration and the own checks; `make signoff` rebuilds the GDS, the views
