@@ -142,12 +142,14 @@ checkout was moved to commit 2feed94 (ECO scripts) for `make gds` (the ECO
 in four rounds and the finishing steps, 96 min 34 s, no earlier stage redone)
 and to commit 139340d (signoff/pending) for `make signoff` (views, the whole
 sign-off with `--record` and the own checks, 56 min 17 s). The whole
-sign-off gave SIGNOFF PASS with 30 checks passing, and `signoff run --release`
-on the same checkout afterwards SIGNOFF PASS with 31 (20 min); the own checks gave
-check-targets, scan-shift, reset-xcheck, bist-netlist and views-check PASS,
+sign-off gave SIGNOFF PASS with 30 checks passing, and `signoff run
+--release` on the same checkout afterwards SIGNOFF PASS with 31 (20 min); the
+own checks gave check-targets, scan-shift, reset-xcheck, bist-netlist and views-check PASS,
 clock-check and grid-check FAIL as listed above; `make antenna-strict` on
-the release GDS afterwards FAIL (the 7 gate polygons above). The commits after 139340d
-change documents, the run record and runs/signoff.csv only. The release
+the release GDS afterwards FAIL (the 7 gate polygons above). The commits
+after 139340d change documents, the run records, runs/signoff.csv (written by
+the release run) and the text of the own checks' rows in signoff/pending
+only. The release
 contains the RTL, the flow and ECO scripts, constraints, sign-off
 configuration and the own checks; `make signoff` rebuilds the GDS, the views
 and every figure above from them. Record: runs/014.
