@@ -225,13 +225,41 @@ while { [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DR
   incr antenna_rounds
 }
 
-# The kit's per-layer deck, with only diodes joined below the collecting
-# layer counted, found gates at cumulative ratios of 200.03 to 200.80 on
-# nets that the router's check passed (run 22). Nets within the margin of
-# the limit get a diode as well.
-if { [repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN) -allow_congestion] } {
-  detailed_route {*}$route_args
+# MARGIN ON THE CUMULATIVE RATIO
+# The kit's per-layer deck (make antenna-strict), with only diodes joined
+# below the collecting layer counted, found gates over the limit of 200 on
+# nets that the router's check passed: on run 23's final GDS a flop's D pin
+# at 200.94 where the router read 199.99 on Metal3, another flop's gate at
+# 200.94 on its scan input's net, and two gates inside
+# the SRAMs at 203.03 and 244.60 where the router read 192.85 and 175.33 on
+# Metal3 at their pins. The deck counts the SRAM's own wires from the pin to
+# its gates, which the abstract's gate area leaves out. repair_antennas
+# -ratio_margin scales only the partial ratio (PAR), which the kit's rules
+# set on the vias alone, so on the metal layers it changed nothing. Here the
+# metal layers' cumulative limit (CAR) is lowered by ECO_ANTENNA_MARGIN
+# percent for the repair and restored after it; the via's partial limit
+# takes the same margin. On run 23's final database a margin of 40% found
+# 477 nets (10%: 76), among them the nets of all four gates above.
+set car_rules {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || ![$layer hasDefaultAntennaRule]} { continue }
+  set rule [$layer getDefaultAntennaRule]
+  if {[$rule getCAR] > 0} { lappend car_rules $rule [$rule getCAR] }
 }
+proc scale_car_rules { rules factor } {
+  foreach {rule car} $rules { $rule setCAR [expr {$car * $factor}] }
+}
+scale_car_rules $car_rules [expr {1.0 - $::env(ECO_ANTENNA_MARGIN) / 100.0}]
+set margin_rounds 0
+while { [check_antennas] && $margin_rounds < 3 } {
+  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN) -allow_congestion
+  detailed_route {*}$route_args
+  incr margin_rounds
+}
+set margin_left [check_antennas]
+scale_car_rules $car_rules 1.0
+puts "ECO antenna margin: $::env(ECO_ANTENNA_MARGIN)% on the cumulative ratio,\
+ $margin_rounds repair rounds, $margin_left nets left inside the margin"
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # FILL AND SUPPLIES

@@ -88,8 +88,9 @@ ECO_CLOCK_SLEW = 0.17
 # Metal5 supply bars added by the ECO (grid_bars.tcl): pitch per net and width, um
 ECO_BAR_PITCH = 100
 ECO_BAR_WIDTH = 4
-# Antenna ratio margin, percent, of the diode repair after each ECO route
-ECO_ANTENNA_MARGIN = 10
+# Antenna ratio margin, percent, of the diode repair after each ECO route (on the
+# metal layers' cumulative limit, eco_route.tcl)
+ECO_ANTENNA_MARGIN = 40
 ECO_ORFS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
 	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_BAR_PITCH=$(ECO_BAR_PITCH) ECO_BAR_WIDTH=$(ECO_BAR_WIDTH) \
 	ECO_PLAN=$(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/base/floorplan_plan.tcl $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
