@@ -41,6 +41,16 @@ foreach name $::macro_clock_pins {
 }
 utl::info FLW 944 "Drove [llength $::macro_clock_pins] macro clock pins from their capture registers' branches"
 
+# FANOUT OF THE LOCAL TREES
+# Under the designed top, the stock builder's first level drove 16 or 17
+# loads under 46 of the 133 taps (run 24), over the Liberty fanout limit of
+# 8. Those drivers are cloned and their loads split by location, so that no
+# sink gains a stage (clock_split.tcl, as in the ECO).
+if {$::env(CLOCK_TOP)} {
+  source $::env(FLOW_SCRIPTS)/clock_split.tcl
+  utl::info FLW 945 "Clock nets over the fanout limit split: [eco_split_clock_nets clock_top_split]"
+}
+
 detailed_placement
 
 # LOCAL TREE BALANCE
