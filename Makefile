@@ -75,8 +75,9 @@ GRID_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_c
 GRID_POWER ?= $(wildcard $(SIGNOFF_OUT)/whole/power/instances.tsv)
 WORKLOAD_MW ?= 111.8
 # The load is 1.25 times the larger of the workload and the BIST window; the
-# window's power is the netlist BIST's (bist-netlist --activity, run 17).
-BIST_MW ?= 112.2
+# window's power is the netlist BIST's (bist-netlist --activity and
+# grid_check.py power on run 23's final database; 112.2 mW on run 17's).
+BIST_MW ?= 113.2
 GRID_LOAD = $(if $(GRID_POWER),--power $(GRID_POWER),--workload-mw $(WORKLOAD_MW)) --bist $(BIST_MW)
 
 .PHONY: clock-check grid-check

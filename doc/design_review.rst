@@ -38,14 +38,19 @@ First round
 |       |                                                                 |          |                                                                  | by the ECO; ``make grid-check`` at 1.25 x 114.10 mW:       |
 |       |                                                                 |          |                                                                  | 1.600% and 1.492%                                          |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-7  | Only TopMetal1 crosses an inner macro row, so the outer rows    | medium   | Routing up to TopMetal1 with bands over each inner row kept      | global-route detours and ``make clock-check``: 31 nets     |
-|       | were reached round the row ends.                                |          | clear of supply straps.                                          | with detours over 1 mm, 21 overflows and 3.24 ns insertion |
-|       |                                                                 |          |                                                                  | (run 17), insertion open                                   |
+| DR-7  | Only TopMetal1 crosses an inner macro row, so the outer rows    | medium   | Routing up to TopMetal1 with bands over each inner row kept      | global-route detours and ``make clock-check``: run 23 left |
+|       | were reached round the row ends.                                |          | clear of supply straps.                                          | 117 overflowing edges at global route and 317 signal nets  |
+|       |                                                                 |          |                                                                  | longer than twice their half-perimeter plus 200 um after   |
+|       |                                                                 |          |                                                                  | detailed route; clock insertion 3.114 ns on its final      |
+|       |                                                                 |          |                                                                  | database (run 17: 31 nets with detours over 1 mm, 21       |
+|       |                                                                 |          |                                                                  | overflows, 3.24 ns); insertion open                        |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-8  | BIST on all 16 macros at once draws about 1.5 times the         | medium   | BIST tests one half's eight macros at a time.                    | ``grid_check.py compare`` on the BIST window of ``make     |
-|       |                                                                 |          |                                                                  | bist-netlist``: 112.3 mW on the run 14 tree netlist, 1.48  |
-|       |                                                                 |          |                                                                  | times the plan's 76 mW (fail); open                        |
-|       | workload's power.                                               |          |                                                                  |                                                            |
+|       | workload's power.                                               |          |                                                                  | bist-netlist`` (``--activity``): 113.20 mW on run 23's     |
+|       |                                                                 |          |                                                                  | final netlist (``grid_check.py power``, typical corner)    |
+|       |                                                                 |          |                                                                  | against the workload's 114.15 mW (release 1.0's sign-off), |
+|       |                                                                 |          |                                                                  | ratio 0.992, pass (run 17: 112.2 mW); met; the workload on |
+|       |                                                                 |          |                                                                  | run 23's own netlist is not yet measured by sign-off       |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-9  | SRAM input hold is about 1 ns at the slow corner.               | low      | A size line for hold cells; A_BM and A_BIST_BM tied high on the  | sign-off's slack on release 1.0 (run 22): hold +0.031 ns   |
 |       |                                                                 |          | whole-word macros; two pattern nets for A_BIST_DIN.              | at the fast corner and +0.178 ns at the slow corner in     |

@@ -91,8 +91,8 @@ a tap sit side by side across the edge.
 
 The load for the taps is 1.25 times the larger of two typical-corner powers.
 The workload draws 114.1 mW in the instance power table of run 21e's whole
-sign-off (114.15 mW in run 22's), and the BIST window drew 112.2 mW in run 17's netlist BIST, which has
-not been repeated on run 21e. The load is therefore 142.6 mW, or 118.9 mA a rail
+sign-off (114.15 mW in run 22's), and the BIST window drew 113.2 mW in the
+netlist BIST of run 23's final netlist (112.2 mW on run 17's). The load is therefore 142.6 mW, or 118.9 mA a rail
 at 1.20 V.
 
 +--------------+-------------------------+-------------------------+---------------+---------------+
@@ -445,7 +445,7 @@ Limits of the timing models
   at -55 C against the cells' -40 C, and there is no SRAM view for other
   supplies.
 - Power figures are typical-corner only (114.1 mW workload in run 21e's whole
-  sign-off power table, 112.2 mW BIST window in run 17). The models carry no
+  sign-off power table, 113.2 mW BIST window on run 23's netlist). The models carry no
   power, and no slow or fast power was measured.
 - The models inherit run 22's timing, which meets setup with +0.101 ns in
   func and +0.115 ns in capture and shift at the slow corner, and hold with

@@ -772,7 +772,7 @@ missing from a database built before them.
 
 The workload draws 114.1 mW at the typical corner with extracted parasitics
 (run 21e, sign-off's power; 111.8 mW on run 17), and the BIST window of half 0
-draws 112.2 mW (run 17, netlist BIST). The grid is sized at 1.25 times the
+draws 113.2 mW (run 23's final netlist, netlist BIST; 112.2 mW on run 17). The grid is sized at 1.25 times the
 larger, 142.7 mW or 119 mA a rail. The drop limit is 2% (24 mV) at that load. For electromigration,
 the technology LEF's DC limit times 0.6 (derating) times 0.8 (margin) must hold
 at that load.
@@ -791,9 +791,9 @@ at that load.
 | TopVia1          | 1.4 mA a cut | 0.672 mA a cut            |
 +------------------+--------------+---------------------------+
 
-Memory BIST tests one half at a time. The window's 112.2 mW is mostly clock
-network and register clock pins (about 67 mW), which run in every mode, and
-the 16 macros draw 43.3 mW of it (run 17).
+Memory BIST tests one half at a time. The window's 113.2 mW is mostly clock
+network and register clock pins, which run in every mode, and the 16 macros
+draw 43.3 mW of it (run 23; 43.3 mW of 112.2 mW on run 17).
 
 Clock tree
 ----------

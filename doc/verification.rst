@@ -938,10 +938,11 @@ Not checked
   workload's activity. Every grid figure above rests on the load named with
   it, and the specification's expected 76 mW is below the 84 mW that the clock
   alone draws in OpenSTA at the typical corner.
-- DR-8 on real runs. No BIST activity file exists, so the BIST run's power is
-  not measured. The comparison has only seen the specification's figures, and
-  the activity-file path of the power run (``read_vcd``, ``read_saif``) has
-  not been exercised.
+- DR-8 on real runs. The VCD path of the power run (``read_vcd``) has run on
+  run 17's and run 23's netlists (112.2 and 113.20 mW, 3,891 pins of the
+  antenna diodes not annotated); ``read_saif`` has not been exercised. The
+  BIST power of run 23 is compared with release 1.0's workload power from
+  sign-off, not with a workload power of the same netlist.
 - Electromigration in standard-cell and macro pin metal, which is printed but
   not judged. On ``4_cts.odb`` with the clock alone the worst such strip reads
   267% of the derated Metal1 limit, inside a cell pin at (2,798.7, 755.9).

@@ -61,7 +61,7 @@ Figures are from the release run (run 22 in the run table: run 21's flow from a 
 | Power | about 76 mW expected (plan) | 114.15 mW on the workload, typical corner, extracted (sign-off's power table; the plan is corrected) | 22 |
 | IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.28%, VSS 1.19% against 1.6% at the workload; `make grid-check` at 1.25 x 114.15 mW: 1.600% VDD, 1.492% VSS | 22 |
 | Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | release 1.0: Metal1 rails at 138.9% of the derated limit in the solver's model (fail). Run 23, grid additions at the floorplan, routed database after its third ECO round, rails as drawn (`make grid-check`, 1.25 x 114.15 mW): Metal1 72.3% (112.1% in the solver's model), Metal5 50.2%, every other layer and via under 32%; pass, not yet on the final database | 22, 23 |
-| BIST power (DR-8) | below the workload's | 112.2 mW in half 0's March window against 111.8 mW (ratio 1.004); the grid check is sized on the larger | 17 |
+| BIST power (DR-8) | below the workload's | 113.20 mW in half 0's March window on run 23's final netlist (`make bist-netlist` with `--activity`, `grid_check.py power`) against release 1.0's workload of 114.15 mW: ratio 0.992, `grid_check.py compare` PASS (run 17: 112.2 mW); the grid check is sized on the larger | 23 |
 
 Run numbers refer to the run table in runs/. This is a flat block, so flat
 timing across a hierarchy does not apply.
