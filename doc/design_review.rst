@@ -162,23 +162,30 @@ reviewer ran no flow, and figures without a run are the reviewer's estimates.
 | Item  | Failing case                                                    | Severity | Fix                                                              | Covered by                                                 |
 +=======+=================================================================+==========+==================================================================+============================================================+
 | DR-26 | Each level-3 buffer of the designed top drove the taps of its   | high     | A cell buffer (sg13g2_buf_16) at each cell's centre between the  | run 24's tree database: every trunk net drives at most 8   |
-|       | four cells, 12 to 21 loads, over the Liberty fanout limit of 8, |          | level-3 buffer and the cell's taps, a second one where a cell    | loads. The stock builder's own first level under 46 taps   |
-|       | and 224 to 420 fF rather than the planned 190 fF.               |          | has more than 8 taps.                                            | drives 16 or 17 (clknet_0_*), which sign-off's electrical  |
-|       |                                                                 |          |                                                                  | check would flag; open.                                    |
+|       | four cells, 12 to 21 loads, over the Liberty fanout limit of 8, |          | level-3 buffer and the cell's taps, a second one where a cell    | loads, but the stock builder's first level under 46 taps   |
+|       | and 224 to 420 fF rather than the planned 190 fF.               |          | has more than 8 taps.                                            | drove 16 or 17 (``clknet_0_*``). Since commit be0c217      |
+|       |                                                                 |          |                                                                  | those nets are split after the tree by driver clones       |
+|       |                                                                 |          |                                                                  | (``clock_split.tcl``); run 26's tree database: 46 split,   |
+|       |                                                                 |          |                                                                  | none over 8, setup +0.010 ns after the tree; met at the    |
+|       |                                                                 |          |                                                                  | tree stage                                                 |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-27 | The double-width rule does not hold from the pin buffer to the  | high     | With CLOCK_TOP=1 the route keeps the clock_trunk rule and routes | run 24's global route (GRT-0273 count) and make clock-     |
-|       | last level: the release flow takes every rule off before global |          | non-leaf clock nets on Metal4 to TopMetal1. Whether the level-3  | check widths on a routed database with the designed top;   |
-|       | routing, and with the rule kept the router dropped it on 13     |          | and cell nets count as leaf nets (clock gate CLK pins) has not   | open.                                                      |
-|       | nets and put 9.8 mm of rule nets on Metal2.                     |          | been checked.                                                    |                                                            |
+| DR-27 | The double-width rule does not hold from the pin buffer to the  | high     | With CLOCK_TOP=1 the route keeps the clock_trunk rule and routes | run 24 routed to the end (0 violations): make clock-check  |
+|       | last level: the release flow takes every rule off before global |          | non-leaf clock nets on Metal4 to TopMetal1. Whether the level-3  | with widths finds 58 narrow segments on 5,932 trunk        |
+|       | routing, and with the rule kept the router dropped it on 13     |          | and cell nets count as leaf nets (clock gate CLK pins) has not   | segments of 579 nets (stock tree, run 23: 2,804), on short |
+|       | nets and put 9.8 mm of rule nets on Metal2.                     |          | been checked.                                                    | tap and delay-chain nets and Metal2 jogs next to pin       |
+|       |                                                                 |          |                                                                  | tapers; global route dropped the rule on 14 nets           |
+|       |                                                                 |          |                                                                  | (GRT-0273, run 26 the same count); open                    |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-28 | The derived insertion of about 2.0 ns assumed 80 ps of input    | medium   | The plan's derivation is kept with the measured figures beside   | make clock-check on run 24's tree database: 2.344 ns with  |
 |       | slew at every trunk stage and a 190 fF level-3 load.            |          | it; with propagated slews the reviewer derives 2.2 to 2.3 ns at  | the cell buffers (140 ps skew).                            |
 |       |                                                                 |          | the tree stage, about 2.0 ns with the rule held on Metal4 and    |                                                            |
 |       |                                                                 |          | Metal5.                                                          |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-29 | The expected skew of about 250 ps adds linearly to 280 ps, and  | high     | After DR-27, balance the chains on global-route parasitics       | make clock-check on the global-route and final databases   |
-|       | the chains are balanced on placement estimates only, while      |          | before detailed routing. Not done.                               | with the designed top; open.                               |
-|       | global-route parasitics spread the arrivals by 397 to 488 ps.   |          |                                                                  |                                                            |
+| DR-29 | The expected skew of about 250 ps adds linearly to 280 ps, and  | high     | After DR-27, balance the chains on global-route parasitics       | make clock-check on run 24's routed database, extracted:   |
+|       | the chains are balanced on placement estimates only, while      |          | before detailed routing. Not done.                               | 555 ps skew and 2.442 ns insertion (placement estimate 140 |
+|       | global-route parasitics spread the arrivals by 397 to 488 ps.   |          |                                                                  | ps, 2.344 ns; stock tree on run 23's final database 927    |
+|       |                                                                 |          |                                                                  | ps, 3.114 ns); the chains were balanced on the placement   |
+|       |                                                                 |          |                                                                  | estimate, not on routed parasitics; open                   |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-30 | One 4 um Metal5 VSS bar per inner row does not bring the Metal1 | high     | The grid check now judges the rails as drawn (the solver's 1     | make grid-check on run 23's placed and final databases     |
 |       | rails under the limit: the reviewer's strip model leaves 104 to |          | mOhm cell-pin ties shorted the rails). With the solver's model   | (verification plan, grid check).                           |

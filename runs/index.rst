@@ -142,3 +142,40 @@ fill.
 |     |          | stopped in detailed   |        |         |         |          |     |           |                                  |
 |     |          | route                 |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 23a | b77d36d  | run 23's ECO round 4  | +0.024 | 0       | -0.116  |          | 0   |           | Antenna margin on the cumulative |
+|     |          | route session again   |        |         |         |          |     |           | ratio, and release 1.1           |
+|     |          | with the CAR margin   |        |         |         |          |     |           |                                  |
+|     |          | of 40%, 3 threads:    |        |         |         |          |     |           |                                  |
+|     |          | 1,024 diodes in three |        |         |         |          |     |           |                                  |
+|     |          | margin rounds, 4 h 02 |        |         |         |          |     |           |                                  |
+|     |          | min; strict deck PASS |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 24  | dc638f8  | resumed from its      |        |         |         | 105      | 0   |           | Antenna margin on the cumulative |
+|     |          | global route:         |        |         |         |          |     |           | ratio, and release 1.1           |
+|     |          | detailed route 0      |        |         |         |          |     |           |                                  |
+|     |          | violations, 4 h 42    |        |         |         |          |     |           |                                  |
+|     |          | min; clock check      |        |         |         |          |     |           |                                  |
+|     |          | extracted 555 ps,     |        |         |         |          |     |           |                                  |
+|     |          | 2.442 ns, 58 narrow   |        |         |         |          |     |           |                                  |
+|     |          | trunk segments        |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 25  | b77d36d  | release 1.1 attempt:  | -3.054 | -226.67 | -0.224  | 117      | 0   |           | Antenna margin on the cumulative |
+|     |          | clean checkout, 8     |        |         |         |          |     |           | ratio, and release 1.1           |
+|     |          | threads; route bit    |        |         |         |          |     |           |                                  |
+|     |          | for bit run 23's;     |        |         |         |          |     |           |                                  |
+|     |          | stopped in ECO round  |        |         |         |          |     |           |                                  |
+|     |          | 1                     |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 26  | be0c217  | designed top with the | +0.010 | 0       |         | 106      |     |           | Antenna margin on the cumulative |
+|     |          | local trees split:    |        |         |         |          |     |           | ratio, and release 1.1           |
+|     |          | tree 147 ps, 2.417    |        |         |         |          |     |           |                                  |
+|     |          | ns; rule dropped on   |        |         |         |          |     |           |                                  |
+|     |          | 14 nets at global     |        |         |         |          |     |           |                                  |
+|     |          | route; stopped in     |        |         |         |          |     |           |                                  |
+|     |          | detailed route        |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 27  | trial    | chroma middle gap 148 |        |         |         | 441      |     |           | Antenna margin on the cumulative |
+|     |          | um, outer gaps about  |        |         |         |          |     |           | ratio, and release 1.1           |
+|     |          | 10 um smaller: global |        |         |         |          |     |           |                                  |
+|     |          | route only            |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

@@ -53,10 +53,10 @@ Figures are from the release run (run 22 in the run table: run 21's flow from a 
 | Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 22 |
 | Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 22 |
 | Clock slew | sign-off's clock checks | pass; 142.7 ps at the typical corner against 150 ps | 22 |
-| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not met: `make clock-check`, with the clocks timed on the extracted wires, reads 1,116 ps and 3.312 ns at the slow corner (the check read 298 ps and 1.697 ns on run 21e before it was corrected: it had timed pin loads alone). Timing closes with this tree; the plan keeps the figures as an aim (runs/014) | 22 |
-| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,974 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations | 22 |
+| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not met: `make clock-check`, with the clocks timed on the extracted wires, reads 1,116 ps and 3.312 ns at the slow corner (the check read 298 ps and 1.697 ns on run 21e before it was corrected: it had timed pin loads alone). Timing closes with this tree; the plan keeps the figures as an aim (runs/014). The designed tree top (`CLOCK_TOP=1`, in trial), routed and extracted before any ECO: 555 ps (fail) and 2.442 ns (pass) | 22, 24 |
+| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,974 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations; the designed tree top with the rule kept through routing (run 24, in trial) leaves 58 narrow Metal2 segments of 5,932, none from the pin to level 3 | 22, 24 |
 | Routing | no violation | base route with no violation at the router's own iteration limit; all four ECO routes with no violation and no antenna net; sign-off's routing, antenna, LVS and DRC (kit deck, no waiver) pass | 22 |
-| Antennas (strict deck) | below the kit's ratio limit | sign-off's antenna check and the router's pass; the stricter copy of the kit's deck (`make antenna-strict`) on the release GDS found 7 gate polygons in three cells at cumulative ratios of 200.03 to 200.80 against 200, as on run 21e's (fail, not repaired) | 22 |
+| Antennas (strict deck) | below the kit's ratio limit | sign-off's antenna check and the router's pass; the stricter copy of the kit's deck (`make antenna-strict`) on the release GDS found 7 gate polygons in three cells at cumulative ratios of 200.03 to 200.80 against 200, as on run 21e's (fail). The ECO now repairs with the metal layers' cumulative limit lowered by 40%; run 23's last ECO round routed again that way passes the deck (run 23a), a whole run with it has not been made | 22, 23a |
 | Global routing | no overflow | 102 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 22 |
 | Power | about 76 mW expected (plan) | 114.15 mW on the workload, typical corner, extracted (sign-off's power table; the plan is corrected) | 22 |
 | IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.28%, VSS 1.19% against 1.6% at the workload; `make grid-check` at 1.25 x 114.15 mW: 1.600% VDD, 1.492% VSS | 22 |
@@ -124,8 +124,14 @@ signoff/pending under a key of its own:
   release database has 2,974.
   A designed tree top (`CLOCK_TOP=1`) gave 140 ps and 2.344 ns at the tree
   stage on the placement estimate and kept the trunk rule on 589 of 603
-  nets at global route (run 24); it has not been routed to the end, and its
-  local trees' first level drives 16 or 17 loads (DR-26).
+  nets at global route (run 24). Routed to the end and extracted, before any
+  ECO, it reads 555 ps and 2.442 ns, and 58 narrow trunk segments (Metal2
+  jogs on short tap and delay-chain nets), against the stock tree's 927 ps,
+  3.114 ns and 2,804 (run 23). Its local trees' first level drove 16 or 17
+  loads; those nets are now split by driver clones after the tree (run 26:
+  none over 8, 147 ps and 2.417 ns on the placement estimate). The balance on
+  routed parasitics and routing the trunk nets before the signal nets are
+  not done (DR-27, DR-29).
 - Electromigration (`make grid-check`): release 1.0 fails on the Metal1
   rails, 138.9% in the solver's model. With the grid additions at the
   floorplan and the rails judged as drawn, run 23 passes after its third ECO
@@ -133,16 +139,26 @@ signoff/pending under a key of its own:
   sign-off's power table.
 - The strict antenna deck (`make antenna-strict`) on the release GDS: 7
   gate polygons in three cells at cumulative ratios of 200.03 to 200.80
-  against 200; sign-off's and the router's antenna checks pass. The ECO now
-  gives a diode to every net within 10% of the limit (run 23: 82 diodes in its first three rounds),
-  but on run 23's final GDS the deck still finds 8 gate polygons, worst
-  244.60 against 200; the nets were not identified.
+  against 200; sign-off's and the router's antenna checks pass. The cause is
+  found (runs/016): the router repairs to just under its cumulative limit,
+  the deck counts an SRAM's own wires from pin to gate, and `repair_antennas
+  -ratio_margin` scales only the partial ratio, which the kit sets on vias
+  alone. The ECO now lowers the metal layers' cumulative limit by 40% for its
+  repair. Run 23's last ECO round routed again that way passed the deck (run
+  23a), but the margin rounds took 2 h 40 min of routing at 3 threads there,
+  and run 23a's own timing after them read -0.116 ns of fast hold and 15
+  slew pins, since nothing repaired after the margin in that round. No whole
+  run with the margin has been made.
 - The base route loses the placed slack in its wires alone (run 23: -0.04 ns
   on Steiner estimates, -3.05 ns extracted), through weak drivers on
   detoured nets; repair after global route is skipped while overflow is
-  left. Not yet fixed (runs/015).
+  left. Not yet fixed (runs/015). Moving the chroma gaps made the overflow
+  worse, 441 edges against 117 (run 27, runs/016).
 - Release 1.1 (one `make signoff` at one commit from a clean checkout) has
-  not been made; run 23's whole sign-off had not run when this was written.
+  not been made. Run 25 started it at commit b77d36d and was stopped in its
+  first ECO round, since the ECO with the margin rounds, the views, sign-off
+  and the own checks would not have ended in the time left; its route is bit
+  for bit run 23's. Run 23's whole sign-off did not run either.
 - The release run's checkout was moved twice between its steps (see Release
   1.0), and the ECO trials that chose the four rounds ran by hand at 4 to 6
   threads with the scripts of their time (runs/014).
@@ -151,8 +167,9 @@ signoff/pending under a key of its own:
 
 The flow now lays the grid additions at the floorplan (the south joins of the
 straps that span the core, and a Metal5 VSS bar outside the outer edge of
-each inner row), the ECO gives a diode to every net within 10% of the
-antenna limit after each route, and `make signoff` runs `make
+each inner row), the ECO repairs antennas after each route with the metal
+layers' cumulative limit lowered by 40% (runs/016; the earlier 10% margin of
+`repair_antennas` acted on the vias alone), and `make signoff` runs `make
 antenna-strict` with the other own checks. The grid check judges the rails
 at their drawn resistance, since the solver ties every cell's supply pin
 nodes together by 1 mOhm (runs/015, verification plan). The two surviving
@@ -165,6 +182,13 @@ rounds to +0.108 ns setup and +0.045 ns hold in its own timing, and
 of the derated limit (Metal1 72.3%). Its whole sign-off had not finished when
 this was written, and its clock check fails as release 1.0's does (927 ps,
 3.114 ns, 2,804 narrow trunk segments). Figures are in runs/015.
+Since then (runs/016): the cause of the strict antenna gates is found and
+the ECO's repair changed, which passed the deck when run 23's last ECO round
+was routed again that way (run 23a); the BIST window draws 113.20 mW on run
+23's final netlist against the workload's 114.15 mW; the designed tree top
+was routed to the end (run 24: 555 ps, 2.442 ns, 58 narrow trunk segments
+before any ECO) and its local trees are now split under the fanout limit;
+and a release 1.1 run (run 25) was started and stopped in its ECO.
 
 ## Release 1.0
 
