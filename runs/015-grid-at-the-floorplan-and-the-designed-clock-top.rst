@@ -81,7 +81,7 @@ round 4 (sizing)       +0.108 (+0.101)    +0.150      +0.045      0 / 0
 
 The margin repair in the route sessions inserted 68 and then 2 diodes in
 round 1, and 6 in each of rounds 2 and 3, on nets within 10% of the antenna
-limit; every round's route ended with no violation and no antenna net. Round 2's -1.809 ns sat on few paths (TNS -18.7 ns), and round
+limit (of the vias' partial limit only, as runs/016 found); every round's route ended with no violation and no antenna net. Round 2's -1.809 ns sat on few paths (TNS -18.7 ns), and round
 3's electrical repair alone took it to +0.108 ns before its route.
 
 Where the route loses the slack
