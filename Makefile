@@ -123,13 +123,19 @@ ci: ci-function ci-flow
 # FULL SIGN-OFF
 # The flow to GDS with the ECO, the hand-off views, the whole sign-off run
 # and the project's own checks on the final database. Every step runs, and
-# the target fails if any of them failed.
+# the target fails if any of them failed. The own checks run one after the
+# other beside the sign-off run (its log is printed when it ends), except
+# grid-check, which reads sign-off's power table and runs after it.
 OWN_CHECKS = check-targets scan-shift reset-xcheck bist-netlist clock-check grid-check antenna-strict views-check
+OWN_CHECKS_BESIDE = $(filter-out grid-check,$(OWN_CHECKS))
 
 signoff: gds views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/whole || status=1; \
-	for check in $(OWN_CHECKS); do \
+	status=0; mkdir -p $(SIGNOFF_OUT); \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/whole > $(SIGNOFF_OUT)/whole.log 2>&1 & pid=$$!; \
+	for check in $(OWN_CHECKS_BESIDE); do \
 		$(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
+	wait $$pid || { echo "signoff run FAILED"; status=1; }; \
+	cat $(SIGNOFF_OUT)/whole.log; \
+	$(MAKE) --no-print-directory grid-check || { echo "grid-check FAILED"; status=1; }; \
 	exit $$status
