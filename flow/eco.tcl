@@ -30,3 +30,14 @@ foreach net [eco_slow_clock_leaves] {
   puts $output $net
 }
 close $output
+
+# LOCAL TREE BALANCE (designed tree top; see clock_balance.tcl)
+# Planned here on the extracted wires, applied by eco_split.tcl, in the rounds
+# that route (a sizing round adds no cells).
+set output [open $::env(OBJECTS_DIR)/eco_clock_delays.txt w]
+if {$::env(CLOCK_TOP) && !$::env(ECO_SIZE_ONLY)} {
+  foreach entry [clock_balance::plan] {
+    puts $output $entry
+  }
+}
+close $output

@@ -11,6 +11,7 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
 }
 set block [ord::get_db_block]
 source $::env(FLOW_SCRIPTS)/clock_split.tcl
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
 
 # The estimator sorts its layers only in a full estimate, and estimating a
 # single net without that crashed (EstimateParasitics::computeAverageCutResistance).

@@ -95,7 +95,7 @@ ECO_ORFS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA
 	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_BAR_PITCH=$(ECO_BAR_PITCH) ECO_BAR_WIDTH=$(ECO_BAR_WIDTH) \
 	ECO_PLAN=$(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/base/floorplan_plan.tcl $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
-ECO_SOURCES = $(sort $(wildcard flow/eco*.tcl)) flow/clock_split.tcl flow/grid_bars.tcl flow/grid_rails.tcl flow/macro_layers.tcl flow/supply_connect.tcl \
+ECO_SOURCES = $(sort $(wildcard flow/eco*.tcl)) flow/clock_split.tcl flow/clock_balance.tcl flow/grid_bars.tcl flow/grid_rails.tcl flow/macro_layers.tcl flow/supply_connect.tcl \
 	$(wildcard constraints/*.sdc) $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
 FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
