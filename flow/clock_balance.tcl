@@ -89,8 +89,13 @@ proc clock_balance::roots {} {
   return $found
 }
 
-# Plans the delay buffers: a list of {root input_pin count}. The step is the
-# median delay of one chain buffer measured on the chains that exist.
+# Plans the chains: a list of {root input_pin count}, count negative where
+# delay buffers of the tree stage come out. The step is the median delay of
+# one chain buffer, measured on the chains that exist. The target is the
+# latest mean that every tree can reach, taking out its whole chain at most:
+# on run 24 one tree with two delay buffers came 0.11 ns after all others,
+# and adding delay to the others up to it alone would have raised the
+# insertion delay by as much.
 proc clock_balance::plan {} {
   variable default_step
   set block [ord::get_db_block]
@@ -99,6 +104,7 @@ proc clock_balance::plan {} {
     utl::error FLW 982 "No local tree roots under the designed tree top"
   }
   set means [dict create]
+  set lengths [dict create]
   set steps {}
   foreach root $roots {
     lassign $root name input output length chain_input
@@ -107,6 +113,7 @@ proc clock_balance::plan {} {
       utl::error FLW 983 "Local tree of $name has no sinks"
     }
     dict set means $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict set lengths $name $length
     if {$length > 0} {
       lappend steps [expr {([pin_arrival $name/$input] - [pin_arrival $chain_input]) / $length}]
     }
@@ -115,31 +122,36 @@ proc clock_balance::plan {} {
   if {[llength $steps]} {
     set step [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  set target [tcl::mathfunc::max {*}[lmap name [dict keys $means] {
+    expr {[dict get $means $name] - [dict get $lengths $name] * $step}
+  }]]
   set plan {}
-  set total 0
+  set added 0
+  set removed 0
   foreach root $roots {
     lassign $root name input
-    set count [expr {int(round(($latest - [dict get $means $name]) / $step))}]
-    if {$count > 0} {
+    set count [expr {max(-[dict get $lengths $name], int(round(($target - [dict get $means $name]) / $step)))}]
+    if {$count != 0} {
       lappend plan [list $name $input $count]
-      incr total $count
+      if {$count > 0} { incr added $count } else { incr removed [expr {-$count}] }
     }
   }
   utl::info FLW 984 [format "Local tree mean arrivals %.3f to %.3f ns on %d trees; step %.3f ns (median of %d chains);\
- %d delay buffers planned on %d trees" $earliest $latest [llength $roots] $step [llength $steps] $total [llength $plan]]
+ target %.3f ns; %d delay buffers to add and %d to take out, on %d trees" \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] [llength $roots] \
+    $step [llength $steps] $target $added $removed [llength $plan]]
   return $plan
 }
 
 # Puts each planned count of delay buffers in front of its root's input pin,
-# at the root's location. A later ECO round finds the names of an earlier one
-# taken.
+# at the root's location, or takes out the delay buffers nearest the root. A
+# later ECO round finds the names of an earlier one taken.
 proc clock_balance::apply {plan prefix} {
   variable delay_cell
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $delay_cell]
   set added 0
+  set removed 0
   foreach entry $plan {
     lassign $entry name input count
     set root [$block findInst $name]
@@ -165,6 +177,23 @@ proc clock_balance::apply {plan prefix} {
       $buffer setPlacementStatus PLACED
       incr added
     }
+    for {set step 0} {$step < -$count} {incr step} {
+      set pin [$root findITerm $input]
+      set net [$pin getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || ![is_delay $driver] || [llength [$net getITerms]] != 2} {
+        utl::error FLW 986 "No delay buffer of its own in front of $name"
+      }
+      set chain_net [[$driver findITerm A] getNet]
+      $pin disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      $pin connect $chain_net
+      incr removed
+    }
   }
-  return $added
+  return [list $added $removed]
 }

@@ -15,7 +15,8 @@ eco_split_clock_nets eco_clock_split $slow_nets
 set input [open $::env(OBJECTS_DIR)/eco_clock_delays.txt]
 set clock_delays [lsearch -all -inline -not -exact [split [string trim [read $input]] "\n"] {}]
 close $input
-puts "ECO split: [clock_balance::apply $clock_delays eco] clock delay buffers added on [llength $clock_delays] local trees"
+lassign [clock_balance::apply $clock_delays eco] added removed
+puts "ECO split: $added clock delay buffers added and $removed taken out, on [llength $clock_delays] local trees"
 
 # Fillers go before global_connect joins their supply pins: the repairs
 # stopped (EST-0104) when a later session removed fillers with connected
