@@ -171,21 +171,25 @@ reviewer ran no flow, and figures without a run are the reviewer's estimates.
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-27 | The double-width rule does not hold from the pin buffer to the  | high     | With CLOCK_TOP=1 the route keeps the clock_trunk rule and routes | run 24 routed to the end (0 violations): make clock-check  |
 |       | last level: the release flow takes every rule off before global |          | non-leaf clock nets on Metal4 to TopMetal1. Whether the level-3  | with widths finds 58 narrow segments on 5,932 trunk        |
-|       | routing, and with the rule kept the router dropped it on 13     |          | and cell nets count as leaf nets (clock gate CLK pins) has not   | segments of 579 nets (stock tree, run 23: 2,804), on short |
-|       | nets and put 9.8 mm of rule nets on Metal2.                     |          | been checked.                                                    | tap and delay-chain nets and Metal2 jogs next to pin       |
-|       |                                                                 |          |                                                                  | tapers; global route dropped the rule on 14 nets           |
-|       |                                                                 |          |                                                                  | (GRT-0273, run 26 the same count); open                    |
+|       | routing, and with the rule kept the router dropped it on 13     |          | and cell nets count as leaf nets (clock gate CLK pins) has not   | segments of 579 nets (stock tree, run 23: 2,804); all 58   |
+|       | nets and put 9.8 mm of rule nets on Metal2.                     |          | been checked.                                                    | are Metal2, at most 2.36 um long (34 along the layer's     |
+|       |                                                                 |          |                                                                  | direction, 24 across it), on short tap and delay-chain     |
+|       |                                                                 |          |                                                                  | nets and first-level nets next to pins; global route       |
+|       |                                                                 |          |                                                                  | dropped the rule on 14 nets (GRT-0273, run 26 the same     |
+|       |                                                                 |          |                                                                  | count); open                                               |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-28 | The derived insertion of about 2.0 ns assumed 80 ps of input    | medium   | The plan's derivation is kept with the measured figures beside   | make clock-check on run 24's tree database: 2.344 ns with  |
 |       | slew at every trunk stage and a 190 fF level-3 load.            |          | it; with propagated slews the reviewer derives 2.2 to 2.3 ns at  | the cell buffers (140 ps skew).                            |
 |       |                                                                 |          | the tree stage, about 2.0 ns with the rule held on Metal4 and    |                                                            |
 |       |                                                                 |          | Metal5.                                                          |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-29 | The expected skew of about 250 ps adds linearly to 280 ps, and  | high     | After DR-27, balance the chains on global-route parasitics       | make clock-check on run 24's routed database, extracted:   |
-|       | the chains are balanced on placement estimates only, while      |          | before detailed routing. Not done.                               | 555 ps skew and 2.442 ns insertion (placement estimate 140 |
-|       | global-route parasitics spread the arrivals by 397 to 488 ps.   |          |                                                                  | ps, 2.344 ns; stock tree on run 23's final database 927    |
-|       |                                                                 |          |                                                                  | ps, 3.114 ns); the chains were balanced on the placement   |
-|       |                                                                 |          |                                                                  | estimate, not on routed parasitics; open                   |
+| DR-29 | The expected skew of about 250 ps adds linearly to 280 ps, and  | high     | Balancing on global-route parasitics was not done: on run 24 the | make clock-check on run 24's routed database, extracted:   |
+|       | the chains are balanced on placement estimates only, while      |          | global-route estimate puts the east trunk 20 to 40 ps early      | 555 ps skew and 2.442 ns insertion (placement estimate 140 |
+|       | global-route parasitics spread the arrivals by 397 to 488 ps.   |          | where the extracted wires put it about 0.25 ns late (runs/017).  | ps, 2.344 ns; stock tree on run 23's final database 927    |
+|       |                                                                 |          | The ECO now balances the local trees on the extracted wires of   | ps, 3.114 ns); after one ECO round with the balance (run   |
+|       |                                                                 |          | the route it starts from (CLOCK_TOP=1 only, clock_balance.tcl);  | 24e): 856 ps, 2.353 ns, the trunk changed by the ECO's     |
+|       |                                                                 |          | the trunk must stay as it was planned on, which it did not in    | split and route; open                                      |
+|       |                                                                 |          | run 24e.                                                         |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 | DR-30 | One 4 um Metal5 VSS bar per inner row does not bring the Metal1 | high     | The grid check now judges the rails as drawn (the solver's 1     | make grid-check on run 23's placed and final databases     |
 |       | rails under the limit: the reviewer's strip model leaves 104 to |          | mOhm cell-pin ties shorted the rails). With the solver's model   | (verification plan, grid check).                           |

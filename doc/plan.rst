@@ -1008,10 +1008,21 @@ Open points
   range, so it treats some of them as leaf nets. Which ones has not been
   checked.
 - With ``CLOCK_TOP=1`` ``flow/route_layers.tcl`` keeps the ``clock_trunk``
-  rule and routes the non-leaf clock nets on Metal4 to TopMetal1. The route
-  with it has not been run to the end.
-- The figures above use the placement estimate. Extracted figures and the
-  trunk widths need a routed database.
+  rule and routes the non-leaf clock nets on Metal4 to TopMetal1. Run 24
+  routed it to the end; extracted, before any ECO: 555 ps and 2.442 ns, and
+  58 narrow trunk segments, all Metal2 pin access of at most 2.36 um on
+  short nets.
+- On the routed wires the trunk splits east from west: the east level-1 net
+  runs 1,663 um for 676 um of pin distance round the chroma column (Metal4
+  over the macros is out of the global router's capacity), and the east cell
+  buffers arrive about 0.25 ns after the west ones, which the placement and
+  global-route estimates do not show (runs/017). The local trees are
+  therefore balanced again in the ECO, on the extracted wires, by delay
+  buffers added at the roots of early trees or taken out of late ones
+  (``flow/clock_balance.tcl``). Tried on run 24's route (run 24e), it made
+  the skew worse, 856 ps after one ECO round, because the ECO's clock split
+  and route changed the trunk after the balance was planned. The cause, the
+  level-1 branch over the chroma column, is not yet moved.
 
 Size
 ----

@@ -179,3 +179,24 @@ fill.
 |     |          | 10 um smaller: global |        |         |         |          |     |           |                                  |
 |     |          | route only            |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 28  | f11441c  | release 1.1, second   | -3.054 | -226.67 | -0.224  | 117      | 0   |           | Release 1.1 run, and the clock   |
+|     |          | attempt: clean        |        |         |         |          |     |           | balance on extracted wires       |
+|     |          | checkout, 8 threads;  |        |         |         |          |     |           |                                  |
+|     |          | route bit for bit run |        |         |         |          |     |           |                                  |
+|     |          | 23's (2 h 30 min);    |        |         |         |          |     |           |                                  |
+|     |          | ECO round 1 repaired  |        |         |         |          |     |           |                                  |
+|     |          | to +0.108 ns, then in |        |         |         |          |     |           |                                  |
+|     |          | its first antenna     |        |         |         |          |     |           |                                  |
+|     |          | margin route; stopped |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 24e | 3c0bf59  | ECO round 1 on run    | -2.238 | -34.01  | -0.105  |          | 0   |           | Release 1.1 run, and the clock   |
+|     |          | 24's route, local     |        |         |         |          |     |           | balance on extracted wires       |
+|     |          | trees balanced on the |        |         |         |          |     |           |                                  |
+|     |          | extracted wires (141  |        |         |         |          |     |           |                                  |
+|     |          | delay buffers in, 17  |        |         |         |          |     |           |                                  |
+|     |          | out), 4 threads:      |        |         |         |          |     |           |                                  |
+|     |          | clock check 856 ps,   |        |         |         |          |     |           |                                  |
+|     |          | 2.353 ns, 976 narrow  |        |         |         |          |     |           |                                  |
+|     |          | segments; not kept as |        |         |         |          |     |           |                                  |
+|     |          | a fix                 |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

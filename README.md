@@ -53,7 +53,7 @@ Figures are from the release run (run 22 in the run table: run 21's flow from a 
 | Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 22 |
 | Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 22 |
 | Clock slew | sign-off's clock checks | pass; 142.7 ps at the typical corner against 150 ps | 22 |
-| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not met: `make clock-check`, with the clocks timed on the extracted wires, reads 1,116 ps and 3.312 ns at the slow corner (the check read 298 ps and 1.697 ns on run 21e before it was corrected: it had timed pin loads alone). Timing closes with this tree; the plan keeps the figures as an aim (runs/014). The designed tree top (`CLOCK_TOP=1`, in trial), routed and extracted before any ECO: 555 ps (fail) and 2.442 ns (pass) | 22, 24 |
+| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not met: `make clock-check`, with the clocks timed on the extracted wires, reads 1,116 ps and 3.312 ns at the slow corner (the check read 298 ps and 1.697 ns on run 21e before it was corrected: it had timed pin loads alone). Timing closes with this tree; the plan keeps the figures as an aim (runs/014). The designed tree top (`CLOCK_TOP=1`, in trial), routed and extracted before any ECO: 555 ps (fail) and 2.442 ns (pass); after one ECO round with the local trees balanced on the extracted wires: 856 ps and 2.353 ns (run 24e, worse; runs/017) | 22, 24, 24e |
 | Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,974 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations; the designed tree top with the rule kept through routing (run 24, in trial) leaves 58 narrow Metal2 segments of 5,932, none from the pin to level 3 | 22, 24 |
 | Routing | no violation | base route with no violation at the router's own iteration limit; all four ECO routes with no violation and no antenna net; sign-off's routing, antenna, LVS and DRC (kit deck, no waiver) pass | 22 |
 | Antennas (strict deck) | below the kit's ratio limit | sign-off's antenna check and the router's pass; the stricter copy of the kit's deck (`make antenna-strict`) on the release GDS found 7 gate polygons in three cells at cumulative ratios of 200.03 to 200.80 against 200, as on run 21e's (fail). The ECO now repairs with the metal layers' cumulative limit lowered by 40%; run 23's last ECO round routed again that way passes the deck (run 23a), a whole run with it has not been made | 22, 23a |
@@ -129,9 +129,17 @@ signoff/pending under a key of its own:
   jogs on short tap and delay-chain nets), against the stock tree's 927 ps,
   3.114 ns and 2,804 (run 23). Its local trees' first level drove 16 or 17
   loads; those nets are now split by driver clones after the tree (run 26:
-  none over 8, 147 ps and 2.417 ns on the placement estimate). The balance on
-  routed parasitics and routing the trunk nets before the signal nets are
-  not done (DR-27, DR-29).
+  none over 8, 147 ps and 2.417 ns on the placement estimate). The 555 ps
+  are the trunk's east-west split on the routed wires (the east level-1 net
+  runs 1,663 um round the chroma column), which neither the placement nor
+  the global-route estimate shows; the ECO now balances the local trees on
+  the extracted wires (runs/017, DR-29), but on run 24's route after one ECO
+  round (run 24e) it read 856 ps, 2.353 ns and 976 narrow segments: the
+  trunk changed in the ECO (its clock split and route; the east detour
+  gone, new split nets without the rule), and the delay sat on the wrong
+  half. The 58 narrow
+  segments are all Metal2 pin access of at most 2.36 um on short nets.
+  Routing the trunk nets before the signal nets is not done (DR-27).
 - Electromigration (`make grid-check`): release 1.0 fails on the Metal1
   rails, 138.9% in the solver's model. With the grid additions at the
   floorplan and the rails judged as drawn, run 23 passes after its third ECO
@@ -156,9 +164,13 @@ signoff/pending under a key of its own:
   worse, 441 edges against 117 (run 27, runs/016).
 - Release 1.1 (one `make signoff` at one commit from a clean checkout) has
   not been made. Run 25 started it at commit b77d36d and was stopped in its
-  first ECO round, since the ECO with the margin rounds, the views, sign-off
-  and the own checks would not have ended in the time left; its route is bit
-  for bit run 23's. Run 23's whole sign-off did not run either.
+  first ECO round; run 28 started it again at commit f11441c and was in its
+  first ECO round's antenna margin route, when this was written (runs/017). Both routes are bit
+  for bit run 23's. Run 28 reached its routed database in 2 h 58 min at 8
+  threads, and its first antenna margin route had run 1 h 45 min when this
+  was written; from those figures the whole run takes an estimated 7 hours,
+  more than one working session. Run 23's whole sign-off did not run
+  either.
 - The release run's checkout was moved twice between its steps (see Release
   1.0), and the ECO trials that chose the four rounds ran by hand at 4 to 6
   threads with the scripts of their time (runs/014).
@@ -189,6 +201,13 @@ was routed again that way (run 23a); the BIST window draws 113.20 mW on run
 was routed to the end (run 24: 555 ps, 2.442 ns, 58 narrow trunk segments
 before any ECO) and its local trees are now split under the fanout limit;
 and a release 1.1 run (run 25) was started and stopped in its ECO.
+Since then (runs/017): `make signoff` runs the own checks beside the whole
+sign-off run (grid-check after it, since it reads sign-off's power table);
+the designed top's skew on routed wires was traced to the trunk's east-west
+split; a balance of the local trees in the ECO on the extracted wires was
+tried on run 24 and made it worse (856 ps, run 24e), since the trunk
+changed in the ECO after the plan was made; a second release 1.1 run (run 28) was started and
+stopped in its ECO.
 
 ## Release 1.0
 
