@@ -69,7 +69,11 @@ route: cts
 # route lengthened, and the delay cells on paths that miss setup). The flow's finishing steps (density fill,
 # final report and extraction, GDS) run on the last round's variant. The ECO
 # is redone when its scripts, the mode constraints or the routed database
-# change in content.
+# change in content. Each finished round stamps its results folder
+# (round.sources) with that content hash chained through the rounds before it;
+# a round is kept when its stamp matches, its routed database is there and no
+# earlier round was redone, so an ECO that was stopped starts again at the
+# round it stopped in.
 ECO_VARIANT = eco
 ECO_ROUNDS = eco_1 eco_2 eco_3 $(ECO_VARIANT)
 # Rounds that route with each layer's full capacity (eco_route.tcl), and
@@ -104,10 +108,14 @@ eco: route
 	sum=`{ cat $(ECO_SOURCES); echo $(ECO_ROUNDS) $(ECO_FULL_CAPACITY_ROUNDS) $(ECO_SIZE_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_BAR_PITCH) $(ECO_BAR_WIDTH); } | sha1sum | cut -c1-40`; \
 	if [ "$$sum" != "`cat $(ECO_RESULTS)/eco.sources 2>/dev/null`" ]; then \
 		rm -f $(ECO_RESULTS)/eco.sources; \
-		source=$(FLOW_RESULTS); \
+		source=$(FLOW_RESULTS); stamp=$$sum; redo=0; \
 		for variant in $(ECO_ROUNDS); do \
 			results=$(FLOW_WORK)/results/ihp-sg13g2/boonville_shp/$$variant; \
-			rm -f $$results/5_route.* $$results/6_* $(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/$$variant/eco_*; \
+			stamp=`echo $$stamp $$variant | sha1sum | cut -c1-40`; \
+			if [ $$redo = 0 ] && [ -f $$results/5_route.odb ] && [ "$$stamp" = "`cat $$results/round.sources 2>/dev/null`" ]; then \
+				echo "ECO round $$variant kept: its sources and every earlier round unchanged"; source=$$results; continue; fi; \
+			redo=1; \
+			rm -f $$results/round.sources $$results/5_route.* $$results/6_* $(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/$$variant/eco_*; \
 			for session in base split func capture shift route; do \
 				script=eco_$$session.tcl; mode=; \
 				case $$session in base) script=eco.tcl;; capture|shift) script=eco_test.tcl; mode=$$session;; esac; \
@@ -117,6 +125,7 @@ eco: route
 					RUN_LOG_NAME_STEM=5_4_eco_$$session || exit 1; \
 			done; \
 			test -f $$results/5_route.odb || { echo "ECO wrote no 5_route.odb in $$variant"; exit 1; }; \
+			echo $$stamp > $$results/round.sources; \
 			source=$$results; \
 		done; \
 		env ECO_SOURCE=$$source $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(FINISH_STEPS) || exit 1; \
