@@ -4,6 +4,8 @@ NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 # The designed clock tree top (clock_top.tcl), in trial
 export CLOCK_TOP ?= 0
+# Repair on the global routes with overflow left (route_layers.tcl), in trial
+export GRT_REPAIR ?= 0
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/boonville_shp/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/boonville_shp/$(FLOW_VARIANT)
@@ -56,7 +58,7 @@ cts: place
 	$(ORFS) cts
 
 route: cts
-	$(call stage_sources,route,$(ROUTE_SOURCES),clean_route,CLOCK_TOP=$(CLOCK_TOP))
+	$(call stage_sources,route,$(ROUTE_SOURCES),clean_route,CLOCK_TOP=$(CLOCK_TOP)$(if $(filter 1,$(GRT_REPAIR)), GRT_REPAIR=1))
 	$(ORFS) route
 
 # ECO

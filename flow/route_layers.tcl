@@ -48,6 +48,16 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 5 -congestion_report_iter_s
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
+# GRT_REPAIR=1 (in trial) runs the flow's repair (slew, capacitance, setup,
+# hold) on the global routes although overflow is left. Run 28's base route
+# lost 2.9 ns of functional setup between placement (-0.146 ns) and
+# extraction (-3.054 ns), and its global routes showed half of it (-1.628 ns).
+# On run 28's tree database the global-route step with this repair (run 29,
+# 4 threads) took 18 min against 7.5 min, and a fresh global route of its
+# result reads -0.600 ns with 118 overflowing edges (120 on the tree database),
+# so the incremental routes no longer take the 25 minutes of run 14.
+# Antenna repair still waits while overflow is left.
+
 # The flow's last incremental route stops with GRT-0116 on any overflow left,
 # though the first route allowed it, so incremental routes allow it too.
 if {[info commands orfs_global_route] eq ""} {
@@ -69,7 +79,10 @@ if {[info commands orfs_global_route] eq ""} {
         set overflows [regexp -all -line {overflow:[0-9]+} [read $stream]]
         close $stream
       }
-      if {$overflows == 0} {
+      if {$overflows > 0 && [info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR)} {
+        set ::env(SKIP_INCREMENTAL_REPAIR) 0
+        utl::info FLW 953 "$overflows overflowing edges after global routing: repair follows (GRT_REPAIR=1), antenna repair waits for the detailed-route step"
+      } elseif {$overflows == 0} {
         set ::env(SKIP_INCREMENTAL_REPAIR) 0
         set ::env(SKIP_ANTENNA_REPAIR) 0
         utl::info FLW 951 "No overflow after global routing: repair and antenna repair follow"
