@@ -55,7 +55,9 @@ set ::env(SKIP_ANTENNA_REPAIR) 1
 # On run 28's tree database the global-route step with this repair (run 29,
 # 4 threads) took 18 min against 7.5 min, and a fresh global route of its
 # result reads -0.600 ns with 118 overflowing edges (120 on the tree database),
-# so the incremental routes no longer take the 25 minutes of run 14.
+# so the incremental routes no longer take the 25 minutes of run 14. Routed in
+# detail and extracted, run 29 reads -2.003 ns (TNS -95.5 ns, 227 slew pins)
+# against run 28's -3.054 ns (TNS -226.7 ns, 628 slew pins).
 # Antenna repair still waits while overflow is left.
 
 # The flow's last incremental route stops with GRT-0116 on any overflow left,
