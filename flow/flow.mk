@@ -4,8 +4,10 @@ NUM_CORES ?= 8
 FLOW_VARIANT ?= base
 # The designed clock tree top (clock_top.tcl), in trial
 export CLOCK_TOP ?= 0
-# Repair on the global routes with overflow left (route_layers.tcl), in trial
-export GRT_REPAIR ?= 0
+# Repair on the global routes with overflow left (route_layers.tcl): on run
+# 28's tree database the routed and extracted functional setup went from
+# -3.054 to -2.003 ns with it (run 29). Release 1.1 (run 28) ran without it.
+export GRT_REPAIR ?= 1
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/boonville_shp/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/boonville_shp/$(FLOW_VARIANT)

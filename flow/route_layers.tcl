@@ -48,7 +48,7 @@ set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 5 -congestion_report_iter_s
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 set ::env(SKIP_ANTENNA_REPAIR) 1
 
-# GRT_REPAIR=1 (in trial) runs the flow's repair (slew, capacitance, setup,
+# GRT_REPAIR=1 (the default since run 29) runs the flow's repair (slew, capacitance, setup,
 # hold) on the global routes although overflow is left. Run 28's base route
 # lost 2.9 ns of functional setup between placement (-0.146 ns) and
 # extraction (-3.054 ns), and its global routes showed half of it (-1.628 ns).
