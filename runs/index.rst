@@ -179,15 +179,25 @@ fill.
 |     |          | 10 um smaller: global |        |         |         |          |     |           |                                  |
 |     |          | route only            |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
-| 28  | f11441c  | release 1.1, second   | -3.054 | -226.67 | -0.224  | 117      | 0   |           | Release 1.1 run, and the clock   |
-|     |          | attempt: clean        |        |         |         |          |     |           | balance on extracted wires       |
+| 28  | f11441c  | release 1.1, second   | +0.105 | 0       | +0.051  | 117      | 0   |           | Release 1.1, and repair on the   |
+|     |          | attempt: clean        |        |         |         |          |     |           | global routes                    |
 |     |          | checkout, 8 threads;  |        |         |         |          |     |           |                                  |
 |     |          | route bit for bit run |        |         |         |          |     |           |                                  |
-|     |          | 23's (2 h 30 min);    |        |         |         |          |     |           |                                  |
-|     |          | ECO round 1 repaired  |        |         |         |          |     |           |                                  |
-|     |          | to +0.108 ns, then in |        |         |         |          |     |           |                                  |
-|     |          | its first antenna     |        |         |         |          |     |           |                                  |
-|     |          | margin route; stopped |        |         |         |          |     |           |                                  |
+|     |          | 23's; a second make   |        |         |         |          |     |           |                                  |
+|     |          | signoff in the same   |        |         |         |          |     |           |                                  |
+|     |          | checkout redid the    |        |         |         |          |     |           |                                  |
+|     |          | ECO (5 h 31 min;      |        |         |         |          |     |           |                                  |
+|     |          | slack is the ECO's    |        |         |         |          |     |           |                                  |
+|     |          | timing after its last |        |         |         |          |     |           |                                  |
+|     |          | round, 2 slew pins    |        |         |         |          |     |           |                                  |
+|     |          | left); sign-off FAIL: |        |         |         |          |     |           |                                  |
+|     |          | 2 SRAM data pins over |        |         |         |          |     |           |                                  |
+|     |          | the slew limit, 1 pin |        |         |         |          |     |           |                                  |
+|     |          | at 300.8 fF, recovery |        |         |         |          |     |           |                                  |
+|     |          | -0.009 ns in capture  |        |         |         |          |     |           |                                  |
+|     |          | and shift; clock      |        |         |         |          |     |           |                                  |
+|     |          | check 976 ps, 3.317   |        |         |         |          |     |           |                                  |
+|     |          | ns                    |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
 | 24e | 3c0bf59  | ECO round 1 on run    | -2.238 | -34.01  | -0.105  |          | 0   |           | Release 1.1 run, and the clock   |
 |     |          | 24's route, local     |        |         |         |          |     |           | balance on extracted wires       |
@@ -199,4 +209,17 @@ fill.
 |     |          | 2.353 ns, 976 narrow  |        |         |         |          |     |           |                                  |
 |     |          | segments; not kept as |        |         |         |          |     |           |                                  |
 |     |          | a fix                 |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 29  | 6088a8c  | run 28's tree         | -2.003 | -95.54  | -0.086  | 117      | 0   |           | Release 1.1, and repair on the   |
+|     |          | database:             |        |         |         |          |     |           | global routes                    |
+|     |          | global-route step     |        |         |         |          |     |           |                                  |
+|     |          | with GRT_REPAIR=1 (4  |        |         |         |          |     |           |                                  |
+|     |          | threads, 18 min; func |        |         |         |          |     |           |                                  |
+|     |          | at global route       |        |         |         |          |     |           |                                  |
+|     |          | -1.628 to -0.600 ns), |        |         |         |          |     |           |                                  |
+|     |          | detailed route 0      |        |         |         |          |     |           |                                  |
+|     |          | violations (4         |        |         |         |          |     |           |                                  |
+|     |          | threads, 3 h 43 min), |        |         |         |          |     |           |                                  |
+|     |          | ECO base extraction;  |        |         |         |          |     |           |                                  |
+|     |          | trial, no ECO         |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

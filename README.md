@@ -11,7 +11,7 @@ tested through an IEEE 1149.1 TAP, memory BIST and full scan.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the release run's final database: macros by instance,
+The picture is run 28's final database (the release 1.1 attempt below): macros by instance,
 standard cells as a density shade, the TopMetal1 supply grid (the Metal5 bars
 are not drawn), the pin edges by interface and the keep-out at the
 south-west corner. It is drawn by scripts/layout_picture.py from the ECO
@@ -32,6 +32,13 @@ runs/signoff.csv and runs/014). Setup closes with +0.101 ns at the slow
 corner and hold with +0.031 ns at the fast corner in every mode; DRC (kit
 deck, no waiver), LVS, antennas and drop pass. The work since release 1.0
 is under "Since release 1.0" below.
+
+Release 1.1 is not made. Its run (run 28, commit f11441c, a clean
+checkout) routed and went through the ECO's four rounds with no router
+violation, but its sign-off fails on two SRAM data pins over the slew
+limit, one pin at 300.8 fF against 300 fF and a 9 ps recovery miss in the
+capture and shift modes (runs/018). The clock check reads 976 ps, 3.317 ns
+and 2,792 narrow trunk segments on it.
 
 ## Targets
 
@@ -161,16 +168,28 @@ signoff/pending under a key of its own:
   on Steiner estimates, -3.05 ns extracted), through weak drivers on
   detoured nets; repair after global route is skipped while overflow is
   left. Not yet fixed (runs/015). Moving the chroma gaps made the overflow
-  worse, 441 edges against 117 (run 27, runs/016).
+  worse, 441 edges against 117 (run 27, runs/016). The flow now repairs on
+  the global routes with the overflow left (`GRT_REPAIR=1`, the default
+  since run 29): on run 28's tree database the routed and extracted
+  functional setup reads -2.003 ns (TNS -95.5 ns, 227 slew pins) against
+  -3.054 ns (TNS -226.7 ns, 628); the rest of the loss lies between the
+  global and the detailed route, on the block matcher's `window_row`
+  paths. Not yet through the ECO and sign-off (runs/018).
 - Release 1.1 (one `make signoff` at one commit from a clean checkout) has
-  not been made. Run 25 started it at commit b77d36d and was stopped in its
-  first ECO round; run 28 started it again at commit f11441c and was in its
-  first ECO round's antenna margin route, when this was written (runs/017). Both routes are bit
-  for bit run 23's. Run 28 reached its routed database in 2 h 58 min at 8
-  threads, and its first antenna margin route had run 1 h 45 min when this
-  was written; from those figures the whole run takes an estimated 7 hours,
-  more than one working session. Run 23's whole sign-off did not run
-  either.
+  not been made. Run 28 (commit f11441c) was finished by a second `make
+  signoff` in the same checkout: the ECO took 5 h 31 min at 8 threads and
+  left +0.105 ns in its own timing with 2 slew pins; sign-off fails on
+  those two pins (`A_DIN[20]` of `u_mem_chroma_h0_0` and
+  `u_mem_win_h0_b2`, 0.7355 ns against 0.5952 ns at the slow corner), on
+  `_139635_/Y` at 300.8 fF and on recovery from `rst_n` to
+  `macro_bist_en[10]` in the capture and shift modes (-0.0088 ns, 3
+  endpoints), which the ECO does not time (runs/018). Run 25 (commit
+  b77d36d) and run 28's first invocation were stopped in their first ECO
+  round; all three routes are bit for bit run 23's. The whole run takes
+  about 8.5 hours at 8 threads (2 h 58 min to the routed database, 5 h 31
+  min of ECO, 4 min of views, then the sign-off), more than one working
+  session; an ECO that is stopped now starts again at the round it stopped
+  in. Run 23's whole sign-off did not run either.
 - The release run's checkout was moved twice between its steps (see Release
   1.0), and the ECO trials that chose the four rounds ran by hand at 4 to 6
   threads with the scripts of their time (runs/014).
@@ -208,6 +227,11 @@ split; a balance of the local trees in the ECO on the extracted wires was
 tried on run 24 and made it worse (856 ps, run 24e), since the trunk
 changed in the ECO after the plan was made; a second release 1.1 run (run 28) was started and
 stopped in its ECO.
+Since then (runs/018): run 28 was finished in its checkout and fails
+sign-off on its last slew, capacitance and test-mode recovery pins; an
+ECO that is stopped now starts again at the round it stopped in; and the
+flow repairs on the global routes with the overflow left (run 29: the
+routed base 1.05 ns better than run 28's).
 
 ## Release 1.0
 
