@@ -41,8 +41,7 @@ database in 2 h 58 min; the second spent 5 h 39 min on the ECO and the
 views before the sign-off.
 
 Sign-off (``signoff run --record``, 8 threads, from 15:56 UTC): FAIL, on
-two checks at the time of writing (16:20 UTC, with drc, lvs, ir and the
-layout checks still running):
+two checks at the time of writing (16:37 UTC, with the rest, DRC among them, still running):
 
 - electrical: ``u_mem_chroma_h0_0.u_macro/A_DIN[20]`` and
   ``u_mem_win_h0_b2.u_macro/A_DIN[20]`` over the slew limit in every mode
@@ -54,13 +53,15 @@ layout checks still running):
   698 endpoints. The ECO times only the functional mode for setup and
   recovery; the test modes get hold repair alone.
 
-Passing at that time: design, size, structure, bench, crossings, placement,
+Passing by 16:37 UTC: design, size, structure, bench, crossings, placement,
 equiv, coverage, antenna, grid, parasitics, corners, exceptions,
-constrained, clocks, sdc, power, gatesim and macros. Own checks beside it:
-check-targets, scan-shift, reset-xcheck and bist-netlist PASS; clock-check
-FAIL (976 ps skew, 3.317 ns insertion, 2,792 narrow trunk segments);
-antenna-strict and views-check still running, and grid-check waits for the
-sign-off's power table.
+constrained, clocks, sdc, power, gatesim, macros, routing, mutants, ir, rtl
+and lvs. Own checks beside it: check-targets, scan-shift, reset-xcheck,
+bist-netlist and views-check PASS; clock-check FAIL (976 ps skew, 3.317 ns
+insertion, 2,792 narrow trunk segments); ``make antenna-strict`` PASS on
+the final GDS (31 rules, no marker): the first whole run with the ECO's
+40% margin on the cumulative ratio, and the first pass of the strict deck
+on a release run's GDS. grid-check waits for the sign-off's power table.
 
 So release 1.1 is not made: its sign-off fails on the last two slew pins,
 one capacitance pin and a 9 ps recovery miss in the test modes. They are

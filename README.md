@@ -38,7 +38,9 @@ checkout) routed and went through the ECO's four rounds with no router
 violation, but its sign-off fails on two SRAM data pins over the slew
 limit, one pin at 300.8 fF against 300 fF and a 9 ps recovery miss in the
 capture and shift modes (runs/018). The clock check reads 976 ps, 3.317 ns
-and 2,792 narrow trunk segments on it.
+and 2,792 narrow trunk segments on it; the strict antenna deck passes on its
+GDS, as do check-targets, scan-shift, reset-xcheck, bist-netlist and
+views-check.
 
 ## Targets
 
@@ -162,8 +164,9 @@ signoff/pending under a key of its own:
   repair. Run 23's last ECO round routed again that way passed the deck (run
   23a), but the margin rounds took 2 h 40 min of routing at 3 threads there,
   and run 23a's own timing after them read -0.116 ns of fast hold and 15
-  slew pins, since nothing repaired after the margin in that round. No whole
-  run with the margin has been made.
+  slew pins, since nothing repaired after the margin in that round. Run 28,
+  the first whole run with the margin, passes the deck on its final GDS
+  (runs/018).
 - The base route loses the placed slack in its wires alone (run 23: -0.04 ns
   on Steiner estimates, -3.05 ns extracted), through weak drivers on
   detoured nets; repair after global route is skipped while overflow is
