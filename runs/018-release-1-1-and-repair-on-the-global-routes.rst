@@ -61,7 +61,28 @@ bist-netlist and views-check PASS; clock-check FAIL (976 ps skew, 3.317 ns
 insertion, 2,792 narrow trunk segments); ``make antenna-strict`` PASS on
 the final GDS (31 rules, no marker): the first whole run with the ECO's
 40% margin on the cumulative ratio, and the first pass of the strict deck
-on a release run's GDS. grid-check waits for the sign-off's power table.
+on a release run's GDS. ``make grid-check`` waits for the sign-off to end;
+it was run by hand in the same checkout at 16:45 UTC, once the sign-off's
+power table was written (114.14 mW, 1.25 times that analysed, rails as
+drawn): GRID CHECK PASS, drop 1.709% VDD and 1.562% VSS, and per layer:
+
+=========  ===============  ===============  ======  ==========================
+Layer      Solver model,    Drawn rails,     Result  Worst place (drawn)
+           of derated       of derated
+=========  ===============  ===============  ======  ==========================
+Metal1     119.8%           77.9%            PASS    VSS (2111.0, 1368.4) um
+Via1-4     13.8%            11.2%            PASS    VDD (537.3, 427.1) um
+Metal4     11.3%            11.3%            PASS    VSS (759.7, 88.5) um
+Metal5     48.8%            49.3%            PASS    VDD (842.2, 1586.0) um
+TopVia1    30.6%            30.7%            PASS    VSS (762.3, 1560.1) um
+TopMetal1  23.1%            23.3%            PASS    VSS (762.3, 1567.6) um
+=========  ===============  ===============  ======  ==========================
+
+The sign-off's DRC had not finished at 16:50 UTC, when this session
+stopped, and with it the whole sign-off run, the run's own ``grid-check``
+after it and the ``signoff run --release`` started beside it at 15:57 UTC;
+their verdicts are not recorded. The sign-off's verdict cannot be a pass
+with the two failing checks above.
 
 So release 1.1 is not made: its sign-off fails on the last two slew pins,
 one capacitance pin and a 9 ps recovery miss in the test modes. They are

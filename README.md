@@ -39,8 +39,8 @@ violation, but its sign-off fails on two SRAM data pins over the slew
 limit, one pin at 300.8 fF against 300 fF and a 9 ps recovery miss in the
 capture and shift modes (runs/018). The clock check reads 976 ps, 3.317 ns
 and 2,792 narrow trunk segments on it; the strict antenna deck passes on its
-GDS, as do check-targets, scan-shift, reset-xcheck, bist-netlist and
-views-check.
+GDS, as do check-targets, scan-shift, reset-xcheck, bist-netlist,
+views-check and the grid check (Metal1 77.9% of the derated limit).
 
 ## Targets
 
@@ -152,8 +152,10 @@ signoff/pending under a key of its own:
 - Electromigration (`make grid-check`): release 1.0 fails on the Metal1
   rails, 138.9% in the solver's model. With the grid additions at the
   floorplan and the rails judged as drawn, run 23 passes after its third ECO
-  round (Metal1 72.3%); the check has not yet run on a final database with
-  sign-off's power table.
+  round (Metal1 72.3%). On run 28's final database with sign-off's power
+  table (114.14 mW) it passes: Metal1 77.9% of the derated limit as drawn
+  (119.8% in the solver's model), Metal5 49.3%, drop 1.709% VDD and 1.562%
+  VSS (runs/018); no release has passed it yet.
 - The strict antenna deck (`make antenna-strict`) on the release GDS: 7
   gate polygons in three cells at cumulative ratios of 200.03 to 200.80
   against 200; sign-off's and the router's antenna checks pass. The cause is
