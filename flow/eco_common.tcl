@@ -207,7 +207,8 @@ proc eco_larger_master { master } {
   return $best
 }
 
-proc eco_driver_of { block pin_name } {
+# The database terminal of a pin named as OpenSTA writes it
+proc eco_iterm_of { block pin_name } {
   set slash [string last / $pin_name]
   if {$slash < 0} { return "" }
   # OpenSTA writes the brackets of flat register names escaped; the
@@ -225,7 +226,13 @@ proc eco_driver_of { block pin_name } {
   }
   set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
   if {$iterm eq "NULL"} { return "" }
-  if {[$iterm isOutputSignal]} { return $inst }
+  return $iterm
+}
+
+proc eco_driver_of { block pin_name } {
+  set iterm [eco_iterm_of $block $pin_name]
+  if {$iterm eq ""} { return "" }
+  if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   set net [$iterm getNet]
   if {$net eq "NULL"} { return "" }
   foreach other [$net getITerms] {
@@ -247,13 +254,47 @@ proc eco_upsize { insts } {
   return $swapped
 }
 
+# WEAK NEW BUFFERS
+# repair_design buffers with the library's weakest buffer where that meets
+# the limits on the Steiner estimate, and the ECO's nets route longer than
+# that estimate (run 28's final database: net13704 1,123 um for about
+# 550 um, _059503_ 1,327 um for about 510 um). Each round's functional
+# repair put such a buffer on the reset tree, which the functional mode does
+# not time: in run 30's first trial a new sg13g2_buf_1 drove 0.19 pF there,
+# and the capture mode's recovery from rst_n fell from -0.009 ns to
+# -0.699 ns; with buf_1 and buf_2 barred, repair_design took
+# sg13g2_dlygate4sd3_1 instead (-1.239 ns). So every buffer that this
+# session added, other than hold repair's, that is an sg13g2_buf_1, buf_2
+# or a delay cell is swapped for an sg13g2_buf_4 right after repair_design.
+proc eco_strengthen_new_buffers { label } {
+  set stronger [[ord::get_db] findMaster sg13g2_buf_4]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::base_master $name] || [string match hold* $name]} { continue }
+    if {![regexp {^sg13g2_(buf_[12]|dlygate4sd[0-9]_1)$} [[$inst getMaster] getName]]} { continue }
+    $inst swapMaster $stronger
+    incr swapped
+  }
+  puts "ECO $label: $swapped new weak buffers swapped for sg13g2_buf_4"
+}
+
+# ELECTRICAL MARGIN
+# A pin counts as violating when its slew or load is within
+# ECO_ELECTRICAL_MARGIN percent of its limit, not only over it. Run 28's last
+# ECO round read no capacitance violation in its own extraction where
+# sign-off's read _139635_/Y at 300.8 fF against 300 fF, and left
+# fanout18201/X (sg13g2_buf_2) at 300.06 fF on the reset tree. The report
+# lists the worst 2,000 pins of each check, worst first.
 proc eco_violating_pins { corner } {
   set report $::env(OBJECTS_DIR)/eco_violators.rpt
-  report_check_types -max_slew -max_capacitance -violators -corner $corner > $report
+  report_check_types -max_slew -max_capacitance -max_count 2000 -corner $corner > $report
+  set keep [expr {1.0 - $::env(ECO_ELECTRICAL_MARGIN) / 100.0}]
   set input [open $report]
   set pins {}
   while {[gets $input line] >= 0} {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin]} {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> pin limit value]
+        && $limit > 0 && $value > $limit * $keep} {
       lappend pins $pin
     }
   }
@@ -263,48 +304,123 @@ proc eco_violating_pins { corner } {
 }
 
 # A driver that has no larger cell (sg13g2_o21ai_1 and a22oi_1 have none:
-# on run 18 they were most of the drivers left) gets a buffer beside it that
-# takes over its net, which the next round may size up in turn.
+# on run 18 they were most of the drivers left) gets a buffer at its output
+# pin that takes over its net, which the next round may size up in turn. A
+# driver is buffered once per call of size_slew_drivers: in run 30's first
+# trial an SRAM data output (limit 60 fF) got a buffer at the macro's origin
+# corner, far from the pin, and then one more in each of four rounds.
 set ::eco_slew_buffers 0
-proc eco_buffer_driver { inst } {
+proc eco_buffer_driver { inst nets } {
+  set buffered 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} { continue }
     set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { continue }
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [lsearch -exact $nets [$net getName]] < 0} { continue }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    lassign [$inst getLocation] x y
+    lassign [eco_pin_location $iterm] x y
     set name "eco_slew_$::eco_slew_buffers"
     insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_4] 0] \
       -net [get_nets [$net getName]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name $name -net_name ${name}_net
     incr ::eco_slew_buffers
-    return 1
+    incr buffered
   }
-  return 0
+  return $buffered
+}
+
+# The output nets of an instance, by name
+proc eco_output_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+  }
+  return $nets
+}
+
+# A buffer or inverter that already has its family's largest drive gains
+# nothing from a buffer beside it: in run 28's last round an sg13g2_buf_16
+# that drove three SRAM data pins (net13704) was given an sg13g2_buf_4 beside
+# it, whose net then routed 1,123 um for a Steiner length of about 550 um
+# and left A_DIN[20] of u_mem_chroma_h0_0 and u_mem_win_h0_b2 at 0.736 and
+# 0.733 ns against the SRAM's 0.595 ns. Such a net's loads are split in two
+# by place, along the longer side of their bounding box, each half behind an
+# sg13g2_buf_8 at the load nearest its centre.
+set ::eco_split_buffers 0
+proc eco_is_buffer { inst } {
+  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc eco_split_loads { inst } {
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+  }
+  if {$net eq "" || [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} { return 0 }
+  set sta_net [get_nets [$net getName]]
+  set loads {}
+  foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
+    lappend loads [list $load {*}[eco_pin_location [sta::sta_to_db_pin $load]]]
+  }
+  if {[llength $loads] < 2} { return 0 }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {([llength $loads] + 1) / 2}]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0]
+  foreach members [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set x 0
+    set y 0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 1]}]
+      set y [expr {$y + [lindex $member 2]}]
+    }
+    set count [llength $members]
+    lassign [eco_nearest $members [list [expr {$x / $count}] [expr {$y / $count}]]] x y
+    set name "eco_split_$::eco_split_buffers"
+    insert_buffer -buffer_cell $buffer_cell -load_pins [lmap member $members { lindex $member 0 }] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr ::eco_split_buffers
+  }
+  return 1
 }
 
 proc size_slew_drivers { label } {
   set block [ord::get_db_block]
+  set done [dict create]
   for {set round 1} {$round <= 5} {incr round} {
     set drivers [dict create]
+    set nets [dict create]
     foreach pin [lsort -unique [concat [eco_violating_pins slow] [eco_violating_pins fast]]] {
       set inst [eco_driver_of $block $pin]
-      if {$inst ne ""} { dict set drivers [$inst getName] $inst }
+      if {$inst eq ""} { continue }
+      dict set drivers [$inst getName] $inst
+      set iterm [eco_iterm_of $block $pin]
+      if {[$iterm getNet] ne "NULL"} { dict lappend nets [$inst getName] [[$iterm getNet] getName] }
     }
     set swapped 0
     set buffered 0
+    set split 0
     dict for {name inst} $drivers {
-      if {[$inst isDoNotTouch]} { continue }
+      if {[$inst isDoNotTouch] || [dict exists $done $name]} { continue }
       if {[eco_larger_master [$inst getMaster]] ne ""} {
         incr swapped [eco_upsize [list $inst]]
+      } elseif {[eco_is_buffer $inst]} {
+        incr split [eco_split_loads $inst]
+        dict set done $name 1
       } elseif {![string match eco_slew_* $name]} {
-        incr buffered [eco_buffer_driver $inst]
+        incr buffered [eco_buffer_driver $inst [dict get $nets $name]]
+        dict set done $name 1
       }
     }
     puts "ECO $label: driver sizing round $round, [dict size $drivers] drivers of\
- violating nets, $swapped swapped for a larger cell, $buffered given a buffer"
-    if {$swapped + $buffered == 0} {
+ nets within $::env(ECO_ELECTRICAL_MARGIN)% of a limit, $swapped swapped for a larger cell,\
+ $buffered given a buffer, $split with their loads split"
+    if {$swapped + $buffered + $split == 0} {
       dict for {name inst} $drivers {
         puts "ECO $label: left at [[$inst getMaster] getName]: $name"
       }
@@ -623,7 +739,7 @@ proc size_slow_stages { label threshold } {
     if {[eco_larger_master [$inst getMaster]] ne ""} {
       incr swapped [eco_upsize [list $inst]]
     } elseif {![string match eco_slew_* $name]} {
-      incr buffered [eco_buffer_driver $inst]
+      incr buffered [eco_buffer_driver $inst [eco_output_nets $inst]]
     }
   }
   puts "ECO $label: [dict size $drivers] drivers of stages over $threshold ns on failing paths,\

@@ -12,6 +12,10 @@ eco_report "before func repair, func"
 # places, with the nets it touched estimated from their Steiner trees.
 remove_fillers
 hold_resizer_to_steiner_trees
+# repair_design repairs to the same margin below each slew and capacitance
+# limit as the driver sizing (ECO_ELECTRICAL_MARGIN, eco_common.tcl)
+set ::env(SLEW_MARGIN) $::env(ECO_ELECTRICAL_MARGIN)
+set ::env(CAP_MARGIN) $::env(ECO_ELECTRICAL_MARGIN)
 
 # SIZING ROUND
 # The incremental route of a repair round lengthens some of the nets that it
@@ -27,6 +31,7 @@ if {$::env(ECO_SIZE_ONLY)} {
   # repair_design goes first, as in the other rounds: a swap by odb ahead of
   # any resizer command stopped the next timing update with EST-0104.
   repair_design_helper
+  eco_strengthen_new_buffers "func, sizing round"
   size_clock_leaf_drivers "func, sizing round"
   size_slow_stages "func, sizing round" 0.6
   eco_trim_delay_cells "func, sizing round"
@@ -46,6 +51,7 @@ if {$::env(ECO_SIZE_ONLY)} {
   # Electrical: slew, capacitance and fanout, then the clock leaves and the
   # drivers that repair_design leaves over their limits
   repair_design_helper
+  eco_strengthen_new_buffers "func"
   size_clock_leaf_drivers "func"
   size_slew_drivers "func"
   eco_split_fanout "func"

@@ -27,11 +27,16 @@ eco_report "before $mode hold repair, $mode"
 # registers missed the port budget by 0.36 ns in both test modes, which the
 # functional mode does not see. Setup repair with this mode's constraints
 # loaded sizes and buffers that path. Functional setup is timed again after
-# routing.
+# routing. The margin here, ECO_TEST_SETUP_MARGIN, is larger than the
+# functional one: on run 28 that reset path lost 0.30 ns between the last
+# round's repair (+0.286 ns in capture on Steiner estimates) and sign-off
+# (-0.009 ns recovery at macro_bist_en[10], capture and shift), through a
+# chain of sg13g2_buf_2 fanout buffers each driving 130 to 300 fF of routed
+# wire, and each round's functional repair added a level to that chain.
 hold_resizer_to_steiner_trees
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_TEST_SETUP_MARGIN) -verbose
 if {[eco_rebuffer_chains $mode] > 0} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -verbose
+  repair_timing -setup -setup_margin $::env(ECO_TEST_SETUP_MARGIN) -skip_buffering -verbose
 }
 eco_legalise "$mode, after setup repair"
 eco_report "after $mode setup repair, $mode"

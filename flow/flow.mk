@@ -70,8 +70,11 @@ route: cts
 # crowded channels, so a second round repairs the first round's routed and
 # extracted database in the same way, with far fewer changes, and two more
 # repair by sizing alone (the drivers of the nets that the second round's
-# route lengthened, and the delay cells on paths that miss setup). The flow's finishing steps (density fill,
-# final report and extraction, GDS) run on the last round's variant. The ECO
+# route lengthened, and the delay cells on paths that miss setup). After each
+# round's route, two sessions time the capture and shift modes on its
+# extraction and change nothing (eco_after.tcl). The flow's finishing steps
+# (density fill, final report and extraction, GDS) run on the last round's
+# variant. The ECO
 # is redone when its scripts, the mode constraints or the routed database
 # change in content. Each finished round stamps its results folder
 # (round.sources) with that content hash chained through the rounds before it;
@@ -91,6 +94,11 @@ ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/boonville_shp/$(ECO_VARIANT)
 # Setup margin of the ECO's repairs, for the nets that routing makes longer
 # than their Steiner estimate. It is part of the ECO's content hash.
 ECO_SETUP_MARGIN = 0.1
+# Setup margin of the test modes' repair (eco_test.tcl), and the margin in
+# percent below each slew and capacitance limit within which a pin counts as
+# violating (eco_common.tcl, and repair_design in eco_func.tcl)
+ECO_TEST_SETUP_MARGIN = 0.3
+ECO_ELECTRICAL_MARGIN = 10
 # Slow-corner clock slew above which a leaf buffer is enlarged (eco_common.tcl)
 ECO_CLOCK_SLEW = 0.17
 # Metal5 supply bars added by the ECO (grid_bars.tcl): pitch per net and width, um
@@ -99,7 +107,8 @@ ECO_BAR_WIDTH = 4
 # Antenna ratio margin, percent, of the diode repair after each ECO route (on the
 # metal layers' cumulative limit, eco_route.tcl)
 ECO_ANTENNA_MARGIN = 40
-ECO_ORFS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
+ECO_ORFS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_TEST_SETUP_MARGIN=$(ECO_TEST_SETUP_MARGIN) \
+	ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_ANTENNA_MARGIN=$(ECO_ANTENNA_MARGIN) \
 	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_BAR_PITCH=$(ECO_BAR_PITCH) ECO_BAR_WIDTH=$(ECO_BAR_WIDTH) \
 	ECO_PLAN=$(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/base/floorplan_plan.tcl $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
@@ -109,7 +118,7 @@ FINISH_STEPS = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 eco: route
 	mkdir -p $(ECO_RESULTS)
-	sum=`{ cat $(ECO_SOURCES); echo $(ECO_ROUNDS) $(ECO_FULL_CAPACITY_ROUNDS) $(ECO_SIZE_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_BAR_PITCH) $(ECO_BAR_WIDTH); } | sha1sum | cut -c1-40`; \
+	sum=`{ cat $(ECO_SOURCES); echo $(ECO_ROUNDS) $(ECO_FULL_CAPACITY_ROUNDS) $(ECO_SIZE_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_TEST_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN) $(ECO_ANTENNA_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_BAR_PITCH) $(ECO_BAR_WIDTH); } | sha1sum | cut -c1-40`; \
 	if [ "$$sum" != "`cat $(ECO_RESULTS)/eco.sources 2>/dev/null`" ]; then \
 		rm -f $(ECO_RESULTS)/eco.sources; \
 		source=$(FLOW_RESULTS); stamp=$$sum; redo=0; \
@@ -120,9 +129,10 @@ eco: route
 				echo "ECO round $$variant kept: its sources and every earlier round unchanged"; source=$$results; continue; fi; \
 			redo=1; \
 			rm -f $$results/round.sources $$results/5_route.* $$results/6_* $(FLOW_WORK)/objects/ihp-sg13g2/boonville_shp/$$variant/eco_*; \
-			for session in base split func capture shift route; do \
+			for session in base split func capture shift route after_capture after_shift; do \
 				script=eco_$$session.tcl; mode=; \
-				case $$session in base) script=eco.tcl;; capture|shift) script=eco_test.tcl; mode=$$session;; esac; \
+				case $$session in base) script=eco.tcl;; capture|shift) script=eco_test.tcl; mode=$$session;; \
+					after_*) script=eco_after.tcl; mode=$${session#after_};; esac; \
 				full=0; case " $(ECO_FULL_CAPACITY_ROUNDS) " in *" $$variant "*) full=1;; esac; \
 				size=0; case " $(ECO_SIZE_ROUNDS) " in *" $$variant "*) size=1;; esac; \
 				env ECO_SOURCE=$$source ECO_MODE=$$mode ECO_FULL_CAPACITY=$$full ECO_SIZE_ONLY=$$size $(ECO_ORFS) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(CURDIR)/flow/$$script \
@@ -136,7 +146,8 @@ eco: route
 		echo $$sum > $(ECO_RESULTS)/eco.sources; fi
 	for variant in $(ECO_ROUNDS); do \
 		(cd $(FLOW_WORK)/logs/ihp-sg13g2/boonville_shp/$$variant && grep -H '^ECO' 5_4_eco_base.log 5_4_eco_split.log \
-			5_4_eco_func.log 5_4_eco_capture.log 5_4_eco_shift.log 5_4_eco_route.log); \
+			5_4_eco_func.log 5_4_eco_capture.log 5_4_eco_shift.log 5_4_eco_route.log \
+			5_4_eco_after_capture.log 5_4_eco_after_shift.log); \
 	done
 
 gds: eco
