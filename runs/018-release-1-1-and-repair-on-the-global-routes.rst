@@ -50,8 +50,10 @@ two checks at the time of writing (16:37 UTC, with the rest, DRC among them, sti
   300.8 fF against 300 fF at the slow corner.
 - slack: recovery in the capture and shift modes at the slow corner,
   -0.0088 ns, ``rst_n`` to ``macro_bist_en[10]$_DFF_PN0_/RESET_B``, 3 of
-  698 endpoints. The ECO times only the functional mode for setup and
-  recovery; the test modes get hold repair alone.
+  698 endpoints. (Corrected in runs/019: the ECO's test-mode sessions did
+  repair setup and recovery, to its 0.1 ns margin on Steiner estimates;
+  each round's functional repair added a weak buffer level to the reset
+  tree, and the route took the rest.)
 
 Passing by 16:37 UTC: design, size, structure, bench, crossings, placement,
 equiv, coverage, antenna, grid, parasitics, corners, exceptions,
@@ -192,5 +194,6 @@ worst (runs/015). Not yet run through the ECO and sign-off.
 Open from this record
 ---------------------
 
-- Repair on the global routes stays a trial (``GRT_REPAIR`` defaults to 0)
-  until a whole run with it closes through the ECO and sign-off.
+- Repair on the global routes is the flow's default (``GRT_REPAIR=1``,
+  commit 490bd73; this line said it defaulted to 0), but no whole run with
+  it has yet closed through the ECO and sign-off.

@@ -223,3 +223,14 @@ fill.
 |     |          | ECO base extraction;  |        |         |         |          |     |           |                                  |
 |     |          | trial, no ECO         |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 30  | 1113e0b  | one more ECO sizing   | +0.105 | 0       | +0.051  |          | 0   |           | The ECO's last misses, and       |
+|     |          | round with the fixes  |        |         |         |          |     |           | release 1.1 again                |
+|     |          | on run 28's final     |        |         |         |          |     |           |                                  |
+|     |          | database, 6 threads;  |        |         |         |          |     |           |                                  |
+|     |          | after its route       |        |         |         |          |     |           |                                  |
+|     |          | capture and shift     |        |         |         |          |     |           |                                  |
+|     |          | +0.066 ns; sign-off   |        |         |         |          |     |           |                                  |
+|     |          | electrical and slack  |        |         |         |          |     |           |                                  |
+|     |          | PASS (setup +0.066    |        |         |         |          |     |           |                                  |
+|     |          | ns, hold +0.041 ns)   |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

@@ -37,7 +37,10 @@ Release 1.1 is not made. Its run (run 28, commit f11441c, a clean
 checkout) routed and went through the ECO's four rounds with no router
 violation, but its sign-off fails on two SRAM data pins over the slew
 limit, one pin at 300.8 fF against 300 fF and a 9 ps recovery miss in the
-capture and shift modes (runs/018). The clock check reads 976 ps, 3.317 ns
+capture and shift modes (runs/018). With the ECO's fixes for those
+(runs/019), one more sizing round on run 28's final database (run 30)
+passes sign-off's electrical and slack checks; a third release run (run 31,
+commit 1113e0b) was started. The clock check reads 976 ps, 3.317 ns
 and 2,792 narrow trunk segments on it; the strict antenna deck passes on its
 GDS, as do check-targets, scan-shift, reset-xcheck, bist-netlist,
 views-check and the grid check (Metal1 77.9% of the derated limit).
@@ -188,7 +191,11 @@ signoff/pending under a key of its own:
   `u_mem_win_h0_b2`, 0.7355 ns against 0.5952 ns at the slow corner), on
   `_139635_/Y` at 300.8 fF and on recovery from `rst_n` to
   `macro_bist_en[10]` in the capture and shift modes (-0.0088 ns, 3
-  endpoints), which the ECO does not time (runs/018). Run 25 (commit
+  endpoints) (runs/018). Their causes and the ECO's fixes are in runs/019:
+  one more sizing round with the fixes on run 28's final database (run 30)
+  passes sign-off's electrical and slack checks (setup +0.066 ns, hold
+  +0.041 ns). Run 31 (commit 1113e0b, 12 threads) is the third release
+  1.1 run. Run 25 (commit
   b77d36d) and run 28's first invocation were stopped in their first ECO
   round; all three routes are bit for bit run 23's. The whole run takes
   about 8.5 hours at 8 threads (2 h 58 min to the routed database, 5 h 31
@@ -237,6 +244,13 @@ sign-off on its last slew, capacitance and test-mode recovery pins; an
 ECO that is stopped now starts again at the round it stopped in; and the
 flow repairs on the global routes with the overflow left (run 29: the
 routed base 1.05 ns better than run 28's).
+Since then (runs/019): the ECO counts pins within 10% of a slew or
+capacitance limit as violating, splits the loads of a largest buffer
+rather than weakening it, swaps the weak buffers that `repair_design` adds
+for `sg13g2_buf_4`, repairs the test modes to a 0.3 ns margin and times
+them after each route; one more sizing round with these on run 28's final
+database (run 30) passes sign-off's electrical and slack checks, and a
+third release 1.1 run (run 31) was started.
 
 ## Release 1.0
 
