@@ -104,7 +104,25 @@ session took one antenna margin round and left no router violation.
 ``signoff run -D variant=eco_5 -j 3 --only electrical,slack`` in run 28's
 checkout: electrical PASS (28 of 28 items), slack PASS (57 of 57), setup
 +0.066 ns and hold +0.041 ns. The whole sign-off run on that variant
-followed; its verdict is below if it finished.
+followed (3 threads, from 19:40 UTC); its verdict is below if it finished.
+
+Own checks on run 30's variant, run by hand in run 28's checkout (commit
+f11441c, whose Makefile, scripts, constraints and sign-off configuration
+equal commit 1113e0b's but for the global-route probe and the pending
+list), at low priority beside run 31:
+
+- ``make scan-shift``, ``reset-xcheck`` and ``bist-netlist`` on its final
+  netlist: SCAN SHIFT PASS (8 chains of 868), RESET XCHECK PASS, BIST
+  NETLIST PASS.
+- ``make antenna-strict`` on its final GDS: 31 rules, ANTENNA PASS.
+- ``make grid-check`` on its final database with the power table of its
+  sign-off run (114.15 mW, load 1.25 times that): GRID CHECK PASS, Metal1
+  77.9% of the derated limit as drawn (119.8% in the solver's model),
+  Metal5 49.3%, TopMetal1 23.3%, vias at most 30.7%, drop 1.709% VDD and
+  1.562% VSS.
+- ``make clock-check`` on its final database: FAIL, skew 977 ps and
+  insertion 3.318 ns against 300 ps and 2.5 ns, 2,792 narrow trunk
+  segments (the stock tree, as on run 28).
 
 Run 31: release 1.1, third attempt
 ----------------------------------
