@@ -104,7 +104,16 @@ session took one antenna margin round and left no router violation.
 ``signoff run -D variant=eco_5 -j 3 --only electrical,slack`` in run 28's
 checkout: electrical PASS (28 of 28 items), slack PASS (57 of 57), setup
 +0.066 ns and hold +0.041 ns. The whole sign-off run on that variant
-followed (3 threads, from 19:40 UTC); its verdict is below if it finished.
+followed (``signoff run -D variant=eco_5 -j 3``, no ``--record``, from
+19:40 to 21:37 UTC): 29 checks pass, DRC (6,809 s), LVS, antenna,
+electrical, slack, IR, gatesim, equiv and mutants among them; lock, frozen,
+rebuilt and levels are not applicable; ``record`` fails, since without
+``--record`` it compares the run's figures with runs/signoff.csv as of
+that checkout (release 1.0's): 15 of 16 figures lie within 2%, and the
+excepted endpoints read 3,302 against 3,214 recorded (2.7%). Its figures:
+setup +0.066 ns, hold +0.041 ns, 114.15 mW, cell area 1.0239 mm2, wire
+length 5.788 m, 51,449 timed endpoints. Run 30 is a trial on a database
+that no single run at one commit made, not a release.
 
 Own checks on run 30's variant, run by hand in run 28's checkout (commit
 f11441c, whose Makefile, scripts, constraints and sign-off configuration
@@ -129,6 +138,14 @@ Run 31: release 1.1, third attempt
 
 Run 31 is ``make signoff NUM_CORES=12`` at commit 1113e0b in a new clone
 with an empty build folder, from 18:30:47 UTC, with repair on the global
-routes (``GRT_REPAIR=1``, the default since run 29). It reached the
-global-route step at about 19:07 UTC and detailed route at about 19:30
-UTC.
+routes (``GRT_REPAIR=1``, the default since run 29). Its tree step ended
+at 18:57 UTC and its global-route step, with the repair, at 19:12 UTC. The
+detailed route (antenna repair rounds of 477, 23, 2, 1 and 1 nets, one net
+still listed by the router's antenna check at the end of the step) and the fill ended at 21:22 UTC, 2 h 51
+min after the start at 12 threads, and the ECO's base session reads its routed
+database exactly as run 29's: -2.003 ns, TNS -95.54 ns, hold -0.032 /
+-0.086 ns, 227 slew and 10 capacitance pins. Round 1's functional repair
+swapped 36 new weak buffers, sized 100 drivers and buffered 75 nets within
+the margin, split the loads of one largest buffer, and ended at +0.100 ns
+setup and +0.050 ns hold on its estimates with no slew or capacitance pin
+(run 28's round 1 touched 1,792 nets, this one 1,230).

@@ -223,14 +223,29 @@ fill.
 |     |          | ECO base extraction;  |        |         |         |          |     |           |                                  |
 |     |          | trial, no ECO         |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
-| 30  | 1113e0b  | one more ECO sizing   | +0.105 | 0       | +0.051  |          | 0   |           | The ECO's last misses, and       |
-|     |          | round with the fixes  |        |         |         |          |     |           | release 1.1 again                |
+| 30  | 1113e0b  | one more ECO sizing   | +0.105 | 0       | +0.051  |          | 0   | 1.0239    | The ECO's last misses, and       |
+|     |          | round with the fixes  |        |         |         |          |     | mm2       | release 1.1 again                |
 |     |          | on run 28's final     |        |         |         |          |     |           |                                  |
 |     |          | database, 6 threads;  |        |         |         |          |     |           |                                  |
 |     |          | after its route       |        |         |         |          |     |           |                                  |
 |     |          | capture and shift     |        |         |         |          |     |           |                                  |
-|     |          | +0.066 ns; sign-off   |        |         |         |          |     |           |                                  |
-|     |          | electrical and slack  |        |         |         |          |     |           |                                  |
-|     |          | PASS (setup +0.066    |        |         |         |          |     |           |                                  |
-|     |          | ns, hold +0.041 ns)   |        |         |         |          |     |           |                                  |
+|     |          | +0.066 ns; whole      |        |         |         |          |     |           |                                  |
+|     |          | sign-off              |        |         |         |          |     |           |                                  |
+|     |          | (unrecorded): 29      |        |         |         |          |     |           |                                  |
+|     |          | design checks PASS,   |        |         |         |          |     |           |                                  |
+|     |          | record FAIL (excepted |        |         |         |          |     |           |                                  |
+|     |          | endpoints 3,302       |        |         |         |          |     |           |                                  |
+|     |          | against release 1.0's |        |         |         |          |     |           |                                  |
+|     |          | 3,214); own checks    |        |         |         |          |     |           |                                  |
+|     |          | PASS but the clock    |        |         |         |          |     |           |                                  |
+|     |          | check (977 ps, 3.318  |        |         |         |          |     |           |                                  |
+|     |          | ns)                   |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 31  | 1113e0b  | release 1.1, third    | -2.003 | -95.54  | -0.086  | 117      | 0   |           | The ECO's last misses, and       |
+|     |          | attempt: clean        |        |         |         |          |     |           | release 1.1 again                |
+|     |          | checkout, 12 threads; |        |         |         |          |     |           |                                  |
+|     |          | routed in 2 h 51 min, |        |         |         |          |     |           |                                  |
+|     |          | base -2.003 ns as run |        |         |         |          |     |           |                                  |
+|     |          | 29; in ECO round 1    |        |         |         |          |     |           |                                  |
+|     |          | when this was written |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

@@ -38,9 +38,15 @@ checkout) routed and went through the ECO's four rounds with no router
 violation, but its sign-off fails on two SRAM data pins over the slew
 limit, one pin at 300.8 fF against 300 fF and a 9 ps recovery miss in the
 capture and shift modes (runs/018). With the ECO's fixes for those
-(runs/019), one more sizing round on run 28's final database (run 30)
-passes sign-off's electrical and slack checks; a third release run (run 31,
-commit 1113e0b) was started. The clock check reads 976 ps, 3.317 ns
+(runs/019), one more sizing round on run 28's final database (run 30) gives
+a layout on which the whole sign-off run passes every design check (29,
+DRC and LVS among them; setup +0.066 ns, hold +0.041 ns) and fails only
+`record`, since that run was not recorded and its excepted endpoints
+(3,302) differ by 2.7% from release 1.0's recorded 3,214; its own checks
+pass but the clock check. Run 30 is a trial on a database that no single
+run at one commit made, not a release. A third release run (run 31, commit
+1113e0b, 12 threads) reached its routed database in 2 h 51 min and was in
+its ECO when this was written. The clock check reads 976 ps, 3.317 ns
 and 2,792 narrow trunk segments on it; the strict antenna deck passes on its
 GDS, as do check-targets, scan-shift, reset-xcheck, bist-netlist,
 views-check and the grid check (Metal1 77.9% of the derated limit).
@@ -193,9 +199,12 @@ signoff/pending under a key of its own:
   `macro_bist_en[10]` in the capture and shift modes (-0.0088 ns, 3
   endpoints) (runs/018). Their causes and the ECO's fixes are in runs/019:
   one more sizing round with the fixes on run 28's final database (run 30)
-  passes sign-off's electrical and slack checks (setup +0.066 ns, hold
-  +0.041 ns). Run 31 (commit 1113e0b, 12 threads) is the third release
-  1.1 run. Run 25 (commit
+  passes every design check of the whole sign-off run (setup +0.066 ns,
+  hold +0.041 ns; `record` fails, unrecorded, on the excepted endpoint
+  count against release 1.0's). Run 31 (commit 1113e0b, 12 threads) is the
+  third release 1.1 run; an ECO that is stopped starts again at the round
+  it stopped in, so a second `make signoff NUM_CORES=12` in its checkout
+  finishes it. Run 25 (commit
   b77d36d) and run 28's first invocation were stopped in their first ECO
   round; all three routes are bit for bit run 23's. The whole run takes
   about 8.5 hours at 8 threads (2 h 58 min to the routed database, 5 h 31
@@ -249,8 +258,9 @@ capacitance limit as violating, splits the loads of a largest buffer
 rather than weakening it, swaps the weak buffers that `repair_design` adds
 for `sg13g2_buf_4`, repairs the test modes to a 0.3 ns margin and times
 them after each route; one more sizing round with these on run 28's final
-database (run 30) passes sign-off's electrical and slack checks, and a
-third release 1.1 run (run 31) was started.
+database (run 30) passes every design check of the whole sign-off run and
+every own check but the clock check, and a third release 1.1 run (run 31)
+was started.
 
 ## Release 1.0
 
