@@ -148,4 +148,21 @@ database exactly as run 29's: -2.003 ns, TNS -95.54 ns, hold -0.032 /
 swapped 36 new weak buffers, sized 100 drivers and buffered 75 nets within
 the margin, split the loads of one largest buffer, and ended at +0.100 ns
 setup and +0.050 ns hold on its estimates with no slew or capacitance pin
-(run 28's round 1 touched 1,792 nets, this one 1,230).
+(run 28's round 1 touched 1,792 nets, this one 1,230). Its route session
+started at 21:30 UTC; at 22:36 UTC it had finished its detailed route and
+one antenna repair round (17 nets) and was in its first margin round (466
+nets within 40% of the cumulative limit). The run was stopped there, at
+the end of the working session, with round 1 unfinished: a second ``make
+signoff NUM_CORES=12`` in the same checkout keeps the route and redoes the
+ECO from round 1.
+
+Open from this record
+---------------------
+
+- Release 1.1 is not made: run 31 has no verdict.
+- The ECO's first round spends most of its time in the antenna margin
+  rounds (run 28: 49 min for the first at 8 threads). Run 31 took 2 h 51
+  min to its routed database at 12 threads, and run 28's ECO took 5 h 31
+  min at 8 threads: a whole run is more than one working session.
+- The clock check fails on every whole run with the stock tree (run 30:
+  977 ps, 3.318 ns, 2,792 narrow trunk segments).

@@ -246,6 +246,9 @@ fill.
 |     |          | checkout, 12 threads; |        |         |         |          |     |           |                                  |
 |     |          | routed in 2 h 51 min, |        |         |         |          |     |           |                                  |
 |     |          | base -2.003 ns as run |        |         |         |          |     |           |                                  |
-|     |          | 29; in ECO round 1    |        |         |         |          |     |           |                                  |
-|     |          | when this was written |        |         |         |          |     |           |                                  |
+|     |          | 29; stopped in ECO    |        |         |         |          |     |           |                                  |
+|     |          | round 1 (its first    |        |         |         |          |     |           |                                  |
+|     |          | antenna margin round) |        |         |         |          |     |           |                                  |
+|     |          | at the end of the     |        |         |         |          |     |           |                                  |
+|     |          | session               |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

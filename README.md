@@ -45,8 +45,8 @@ DRC and LVS among them; setup +0.066 ns, hold +0.041 ns) and fails only
 (3,302) differ by 2.7% from release 1.0's recorded 3,214; its own checks
 pass but the clock check. Run 30 is a trial on a database that no single
 run at one commit made, not a release. A third release run (run 31, commit
-1113e0b, 12 threads) reached its routed database in 2 h 51 min and was in
-its ECO when this was written. The clock check reads 976 ps, 3.317 ns
+1113e0b, 12 threads) reached its routed database in 2 h 51 min and was
+stopped in its first ECO round at the end of the working session. The clock check reads 976 ps, 3.317 ns
 and 2,792 narrow trunk segments on it; the strict antenna deck passes on its
 GDS, as do check-targets, scan-shift, reset-xcheck, bist-netlist,
 views-check and the grid check (Metal1 77.9% of the derated limit).
@@ -202,9 +202,9 @@ signoff/pending under a key of its own:
   passes every design check of the whole sign-off run (setup +0.066 ns,
   hold +0.041 ns; `record` fails, unrecorded, on the excepted endpoint
   count against release 1.0's). Run 31 (commit 1113e0b, 12 threads) is the
-  third release 1.1 run; an ECO that is stopped starts again at the round
-  it stopped in, so a second `make signoff NUM_CORES=12` in its checkout
-  finishes it. Run 25 (commit
+  third release 1.1 run, stopped in its first ECO round; a second `make
+  signoff NUM_CORES=12` in its checkout keeps its routed database and
+  starts the ECO again at that round. Run 25 (commit
   b77d36d) and run 28's first invocation were stopped in their first ECO
   round; all three routes are bit for bit run 23's. The whole run takes
   about 8.5 hours at 8 threads (2 h 58 min to the routed database, 5 h 31
