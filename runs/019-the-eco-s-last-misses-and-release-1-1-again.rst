@@ -11,7 +11,7 @@ Causes, read on run 28's final database
 
 Each figure below is from run 28's final database (``eco/6_final.odb``)
 with the ECO's own extraction or the final SPEF scaled as the ECO scales
-it (1.12 slow, 0.88 fast), read in OpenROAD sessions run by hand; the
+it (1.12 slow, 0.88 fast), read in OpenROAD probe sessions outside the flow; the
 ECO's extraction reproduces sign-off's figures there (capture recovery
 -0.009 ns, ``A_DIN[20]`` slews 0.7355 and 0.7326 ns).
 
@@ -115,7 +115,7 @@ setup +0.066 ns, hold +0.041 ns, 114.15 mW, cell area 1.0239 mm2, wire
 length 5.788 m, 51,449 timed endpoints. Run 30 is a trial on a database
 that no single run at one commit made, not a release.
 
-Own checks on run 30's variant, run by hand in run 28's checkout (commit
+Own checks on run 30's variant, outside make signoff, in run 28's checkout (commit
 f11441c, whose Makefile, scripts, constraints and sign-off configuration
 equal commit 1113e0b's but for the global-route probe and the pending
 list), at low priority beside run 31:
