@@ -133,7 +133,7 @@ signoff: gds views
 	status=0; mkdir -p $(SIGNOFF_OUT); \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/whole > $(SIGNOFF_OUT)/whole.log 2>&1 & pid=$$!; \
 	for check in $(OWN_CHECKS_BESIDE); do \
-		$(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+		$(MAKE) --no-print-directory $$check TARGET_DB=$(ECO_RESULTS)/6_final.odb || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	wait $$pid || { echo "signoff run FAILED"; status=1; }; \
 	cat $(SIGNOFF_OUT)/whole.log; \

@@ -176,8 +176,12 @@ report-placed: $(MACRO_LIBS)
 		openroad -no_init -exit flow/report_placed.tcl > $(FLOW_REPORTS)/3_8_placed.rpt 2>&1
 	grep '^FIGURE' $(FLOW_REPORTS)/3_8_placed.rpt
 
+# The placed database by default; make signoff gives the final one.
+TARGET_DB ?= $(PLACED_DB)
+
 check-targets:
-	openroad -python -exit scripts/check_targets.py -- --odb $(PLACED_DB) --config flow/config.mk $(TARGET_FLAGS)
+	openroad -python -exit scripts/check_targets.py -- --odb $(TARGET_DB) --config flow/config.mk \
+		--freeze --stitched --pending signoff/pending
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/boonville_shp/$(FLOW_VARIANT) \

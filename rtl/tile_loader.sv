@@ -321,6 +321,8 @@ module tile_loader (
     end
   end
 
-  assign idle = !in_packet && !head_valid && !skid_valid && write_en == 16'd0;
+  // A beat accepted in this cycle counts as busy: the BIST controller leaves
+  // PENDING on idle in the same edge that takes the beat.
+  assign idle = !in_packet && !accept && !head_valid && !skid_valid && write_en == 16'd0;
 
 endmodule

@@ -23,12 +23,30 @@ PLAIN_FLOP = re.compile(r"sg13g2_df")
 
 
 class Targets:
-    def __init__(self):
+    def __init__(self, stage, pending):
+        self.stage = stage
+        self.pending = pending
         self.failed = 0
+        self.open = 0
+        self.seen = set()
 
     def result(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        self.failed += not passed
+        key = f"{name.replace(' ', '-')}:{self.stage}"
+        self.seen.add(key)
+        if passed and key in self.pending:
+            print(f"FAIL {name}: {detail}; passes, but is listed as open (check-targets:{key})")
+            self.failed += 1
+        elif not passed and key in self.pending:
+            print(f"OPEN {name}: {detail}; listed as open (check-targets:{key})")
+            self.open += 1
+        else:
+            print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+            self.failed += not passed
+
+    def unknown_rows(self):
+        for key in sorted(self.pending):
+            if key.endswith(f":{self.stage}") and key not in self.seen:
+                self.result(f"open item check-targets:{key}", False, "names no target")
 
     def check(self, name, function, *arguments):
         # A target that cannot be evaluated fails.
@@ -45,10 +63,34 @@ def parse_arguments():
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--freeze", action="store_true", help="hold utilisation to its target")
     parser.add_argument("--stitched", action="store_true", help="require the scan chains")
+    parser.add_argument("--pending", help="open items (signoff/pending); rows check-targets:TARGET:STAGE")
     arguments = sys.argv[1:]
     if "--" in arguments:
         arguments = arguments[arguments.index("--") + 1:]
     return parser.parse_args(arguments)
+
+
+def pending_rows(path):
+    rows = set()
+    if path is None:
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0].startswith("check-targets:"):
+                key = fields[0][len("check-targets:"):]
+                if key.count(":") != 1 or len(fields) < 2:
+                    raise SystemExit(f"pending row without TARGET:STAGE and a reason: {line.strip()}")
+                rows.add(key)
+    return rows
+
+
+def stage_of(block):
+    # Routed once any signal net has a wire
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None:
+            return "routed"
+    return "placed"
 
 
 def flow_setting(config, name):
@@ -455,11 +497,14 @@ def scan_chains(design, stitched):
 
 def main():
     arguments = parse_arguments()
-    targets = Targets()
     if not os.path.exists(arguments.odb):
-        targets.result("database", False, f"{arguments.odb} not found")
+        print(f"FAIL database: {arguments.odb} not found")
+        print("CHECK TARGETS FAIL")
         sys.exit(1)
+    rows = pending_rows(arguments.pending)
     design = Design(arguments.odb)
+    targets = Targets(stage_of(design.block), rows)
+    print(f"database {arguments.odb}, {targets.stage}")
     targets.check("utilisation", utilisation, design, arguments.freeze)
     targets.check("die aspect", aspect, design)
     targets.check("keep-out clear", keepout_clear, design)
@@ -470,7 +515,9 @@ def main():
     targets.check("supply taps", supply_taps, design)
     targets.check("scan flops", scan_flops, design)
     targets.check("scan chains", scan_chains, design, arguments.stitched)
-    print(f"CHECK TARGETS {'FAIL' if targets.failed else 'PASS'}")
+    targets.unknown_rows()
+    verdict = "FAIL" if targets.failed else "OPEN" if targets.open else "PASS"
+    print(f"CHECK TARGETS {verdict}")
     sys.exit(1 if targets.failed else 0)
 
 
