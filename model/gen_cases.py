@@ -331,7 +331,7 @@ def build_cases(sad_columns):
                    note="any mix of the two sets gives a tile that matches neither expected file"),
         corners_case(9, radius),
         two_frames_case(10, radius, sad_columns),
-        plain_case("bist", 11, (SET_E, SET_E), (3, 1), 11011, (-6, 1), (3, -2), radius),
+        plain_case("bist", 11, (SET_E, SET_E), (10, 1), 11011, (-6, 1), (3, -2), radius),
     ]
 
 

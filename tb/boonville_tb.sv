@@ -149,6 +149,19 @@ module boonville_tb;
       ready_rise_cycle <= cycle;
   end
 
+  // s_axis_tready low for at least a BIST's length
+  int long_holds = 0;
+  longint long_hold_fall = 0;
+  longint long_hold_rise = 0;
+  always @(posedge clk) begin
+    if (ready_before && s_axis_tready === 1'b0)
+      long_hold_fall <= cycle;
+    if (!ready_before && s_axis_tready === 1'b1 && cycle - long_hold_fall >= longint'(BIST_MIN_CYCLES)) begin
+      long_holds <= long_holds + 1;
+      long_hold_rise <= cycle;
+    end
+  end
+
   // RUN STATE
   string test_name = "workload";
   bit bench_started = 1'b0;
@@ -244,6 +257,7 @@ module boonville_tb;
       packet_loaded[k] = 1'b0;
       packet_cut[k] = 1'b0;
       packet_first_accept[k] = 0;
+      packet_last_accept[k] = 0;
       good_received[k] = 1'b0;
       good_lost[k] = 1'b0;
       good_set[k] = 0;
@@ -344,6 +358,7 @@ module boonville_tb;
   bit packet_loaded [MAX_PACKETS];
   bit packet_cut [MAX_PACKETS];
   longint packet_first_accept [MAX_PACKETS];
+  longint packet_last_accept [MAX_PACKETS];
   bit expect_error = 1'b0;
 
   always @(posedge clk) begin
@@ -359,6 +374,7 @@ module boonville_tb;
       end
       if (position == packet_first[packet] + packet_length[packet] - 1) begin
         packet_loaded[packet] = 1'b1;
+        packet_last_accept[packet] = cycle;
         if (!packet_good[packet] || packet_cut[packet])
           expect_error = 1'b1;
       end
@@ -1563,10 +1579,17 @@ module boonville_tb;
   task automatic run_bist();
     logic [31:0] value;
     longint output_end;
-    send_through(0);
+    int first;
+
+    // request against a packet's first beat, packets 0 to 6
+    bist_first_beat_sweep();
+
+    // the sequence below takes packets 7 to 9
+    first = 7;
+    send_through(first);
 
     // BIST requested while the output is held
-    wait_until_received(0, 300);
+    wait_until_received(first, 300);
     sink_mode = READY_LOW;
     bist_request(1'b1);
     wait_cycles(2000);
@@ -1579,16 +1602,16 @@ module boonville_tb;
     if (value[3])
       fail("BIST running with the output FIFO not empty");
     sink_mode = READY_ALWAYS;
-    wait_tile(0);
+    wait_tile(first);
     wait_status_bit(3, 1'b1, 60, "BIST after the output drained");
     bist_wait_pass(40);
     bist_request(1'b0);
     bist_expect_idle(1, "the request fell");
 
     // BIST requested while a packet is stopped at beat 700
-    source_pause = packet_first[1] + 700;
+    source_pause = packet_first[first + 1] + 700;
     send_all();
-    wait_accepted(packet_first[1] + 699);
+    wait_accepted(packet_first[first + 1] + 699);
     bist_request(1'b1);
     wait_cycles(8000);
     bist_expect_idle(2, "an input packet is stopped at beat 700");
@@ -1596,18 +1619,19 @@ module boonville_tb;
     if (value[3])
       fail("BIST running in the middle of an input packet");
     source_pause = -1;
-    wait_tile(1);
-    output_end = last_beat_cycle[1];
+    wait_tile(first + 1);
+    output_end = last_beat_cycle[first + 1];
     bist_wait_pass(60);
     bist_request(1'b0);
     bist_expect_idle(1, "the request fell");
 
     // the next packet waits for the BIST
-    wait_accepted(packet_first[2]);
-    $display("tb: packet 2 accepted %0d cycles after the last output beat of tile 1", packet_first_accept[2] - output_end);
-    if (packet_first_accept[2] - output_end < 64'(BIST_MIN_CYCLES))
-      fail($sformatf("packet 2 accepted %0d cycles after tile 1 left, before a BIST could have run",
-                     packet_first_accept[2] - output_end));
+    wait_accepted(packet_first[first + 2]);
+    $display("tb: packet %0d accepted %0d cycles after the last output beat of tile %0d", first + 2,
+             packet_first_accept[first + 2] - output_end, first + 1);
+    if (packet_first_accept[first + 2] - output_end < 64'(BIST_MIN_CYCLES))
+      fail($sformatf("packet %0d accepted %0d cycles after tile %0d left, before a BIST could have run", first + 2,
+                     packet_first_accept[first + 2] - output_end, first + 1));
     drain();
 
     // BIST from an idle core, timed at the input
@@ -1630,6 +1654,41 @@ module boonville_tb;
     check_final_status();
   endtask
 
+  // A packet's first beat is offered from the (offset + 1)-th clk edge after the TCK edge that
+  // updates BIST_CTRL to 1, one offset per request, on an idle core. The input must be held
+  // for the whole BIST, with the packet loaded either before that hold or after it.
+  task automatic bist_first_beat_sweep();
+    int packet;
+    int holds;
+    longint first_accept;
+    longint last_accept;
+    for (int offset = 0; offset <= 6; offset++) begin
+      packet = offset;
+      wait_cycles(200);
+      if (s_axis_tready !== 1'b1)
+        fail("s_axis_tready is not high on an idle core");
+      holds = long_holds;
+      bist_request(1'b1);
+      wait_cycles(offset);
+      send_through(packet);
+      wait_accepted(packet_first[packet] + packet_length[packet] - 1);
+      first_accept = packet_first_accept[packet];
+      last_accept = packet_last_accept[packet];
+      bist_wait_pass(80);
+      bist_request(1'b0);
+      bist_expect_idle(1, "the request fell");
+      wait_tile(packet_good_index[packet]);
+      wait_cycles(10);
+      if (long_holds != holds + 1)
+        fail($sformatf("offset %0d: %0d input holds of a BIST's length, expected 1", offset, long_holds - holds));
+      if (!(last_accept < long_hold_fall || first_accept >= long_hold_rise))
+        fail($sformatf("offset %0d: packet accepted in cycles %0d to %0d, inside the BIST's input hold %0d to %0d",
+                       offset, first_accept, last_accept, long_hold_fall, long_hold_rise));
+      $display("tb: offset %0d, packet accepted in cycles %0d to %0d, input held %0d to %0d", offset,
+               first_accept, last_accept, long_hold_fall, long_hold_rise);
+    end
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1648,7 +1707,7 @@ module boonville_tb;
 
     case (test_name)
       "backpressure": watchdog_ns = 2.5e6;
-      "bist": watchdog_ns = 1.5e6;
+      "bist": watchdog_ns = 3.0e6;
       default: watchdog_ns = 1.0e6;
     endcase
 
