@@ -10,11 +10,23 @@ TAP instructions are defined in the boonville-shp interface specification, and
 the algorithm and schedule in the boonville-shp specification. These notes give
 what the chip team needs to place, connect, time and sign off the block.
 
-The block is signed off: the whole sign-off of release 1.0 (run 22, the
-release run from a clean checkout) gives SIGNOFF PASS. Run 22 repeats run
-21's flow bit for bit to the routed database, and its ECO stage repairs that
-database in four rounds (two repair rounds and two sizing rounds), each routed
-incrementally with no router violation. Outline, keep-out, pins and supply
+The block is not signed off. The specification signs it off when sign-off
+gives SIGNOFF PASS and the project's own checks pass. On release 1.0 (run 22,
+the release run from a clean checkout) the whole sign-off gives SIGNOFF PASS
+with 30 checks passing, but three own checks fail:
+
+- the clock check (``make clock-check``), with a skew of 1,116 ps and an
+  insertion delay of 3.312 ns at the slow corner against the specification's
+  300 ps and 2.5 ns, and 2,974 clock trunk segments narrower than twice the
+  minimum width,
+- the grid check (``make grid-check``), with the Metal1 rails at 138.9% of the
+  derated electromigration limit,
+- the strict antenna deck (``make antenna-strict``), with 7 gate polygons in
+  three cells and a worst cumulative ratio of 200.80 against 200.
+
+Run 22 repeats run 21's flow bit for bit to the routed database, and its ECO
+stage repairs that database in four rounds (two repair rounds and two sizing
+rounds), each routed incrementally with no router violation. Outline, keep-out, pins and supply
 taps are read from run 21's routed database, and they are the same in the
 final database. Timing and the read-back figures come from run 22's final
 database and the views that ``make views`` built from it. Figures still
@@ -125,9 +137,9 @@ The specification allows 1.6% (19.2 mV) of static drop inside the block at the
 workload's power, measured from these taps. The grid check read 1.600% on
 ``VDD`` and 1.492% on ``VSS`` at 1.25 times the workload, within its 2% at that
 load. Sign-off's own drop check on run 21e read 1.28% on ``VDD`` and 1.19% on
-``VSS`` at the workload's power, and passes.
-Electromigration on the Metal1 rails fails at 139.7% of the derated limit
-(138.9% on run 22), and every other grid layer and via stays under 49%.
+``VSS`` at the workload's power, and passes. On run 22 the Metal1 rails fail
+electromigration, as stated at the head of these notes, and every other grid
+layer and via stays under 49% of the derated limit.
 
 Clocks
 ------
@@ -182,18 +194,20 @@ own domain alone.
 +-----------------+------------------------+--------------------------------------------------------------+
 | Reset           | Release                | Effect alone                                                 |
 +=================+========================+==============================================================+
-| ``rst_n``       | two-flop synchroniser  | Loader, halves, engine, FIFO, BIST and status are cleared,   |
-|                 | on ``clk``             | and tiles in the halves are lost. An output packet in        |
-|                 |                        | progress is cut without ``tlast``. ``s_axis_tready`` and     |
-|                 |                        | ``m_axis_tvalid`` stay low until the core has fetched its    |
-|                 |                        | configuration from the ring domain, which needs ``ring_clk`` |
-|                 |                        | running and ``ring_rst_n`` released.                         |
+| ``rst_n``       | two-flop synchroniser  | Loader, halves, engine, FIFO, BIST and the core's status are |
+|                 | on ``clk``             | cleared, and tiles in the halves are lost. ``STATUS`` keeps  |
+|                 |                        | its last copy until the core's first refresh after the       |
+|                 |                        | release. An output packet in progress is cut without         |
+|                 |                        | ``tlast``. ``s_axis_tready`` and ``m_axis_tvalid`` stay low  |
+|                 |                        | until the core has fetched its set from the ring domain. The |
+|                 |                        | fetch ends within 1 us once ``rst_n`` and ``ring_rst_n`` are |
+|                 |                        | both released and ``ring_clk`` runs.                         |
 +-----------------+------------------------+--------------------------------------------------------------+
 | ``ring_rst_n``  | two-flop synchroniser  | Staged set, committed copy and ring status return to their   |
-|                 | on ``ring_clk``        | defaults. ``ring_out_valid`` is low during the reset. The    |
-|                 |                        | core and its tiles are untouched. Byte 0 of the first frame  |
-|                 |                        | may come at the third rising ``ring_clk`` edge after the     |
-|                 |                        | release.                                                     |
+|                 | on ``ring_clk``        | defaults. ``ring_out_valid`` and ``ring_out_first`` are low  |
+|                 |                        | during the reset. The core and its tiles are untouched. Byte |
+|                 |                        | 0 of the first frame may come at the third rising            |
+|                 |                        | ``ring_clk`` edge after the release.                         |
 +-----------------+------------------------+--------------------------------------------------------------+
 | ``jtag_trst_n`` | direct to the TAP      | The TAP goes to Test-Logic-Reset, IDCODE is selected and the |
 |                 | flops                  | BIST request falls. A running BIST finishes, and ``done``    |
@@ -513,23 +527,16 @@ outline.
 Open items
 ----------
 
-- The whole sign-off of release 1.0 passes. The project's own checks leave
-  three items open: the plan's clock skew and insertion (1,116 ps and
-  3.312 ns at the slow corner on run 22, against 300 ps and 2.5 ns; timing
-  closes with this tree), the clock trunk width rule (DR-10), and
-  electromigration on the Metal1 rails (138.9% of the derated limit on
-  run 22).
+- Release 1.0 is not signed off, because the clock check, the grid check and
+  the strict antenna deck fail (see the head of these notes). Timing closes
+  with the present clock tree, and sign-off's antenna check passes.
 - The chip's clock tree must balance the block's ``clk`` insertion delay (see
   Clocks); its spread across the block's registers is about 1.1 ns.
-- The strict antenna deck found 7 gate polygons at cumulative ratios of
-  200.03 to 200.80 against 200 on run 22's GDS (see Antenna state at the
-  block edge); sign-off's antenna check passes.
 - The simulation netlist leaves out the 3,848 antenna diodes that the SPEF
   names. Timed with it, 214 drivers lose part of their net's parasitics, so the
   physical netlist must be used with the SPEF.
 - Neither netlist carries supply connections, so the tie of the SRAM array
   supply to ``VDD`` is seen only in the layout.
 - The LEF carries no antenna areas (see Antenna state at the block edge).
-- Electromigration on the Metal1 rails fails at 139.7% of the derated limit,
-  and the workload draws 114.1 mW against the plan's first estimate of 76 mW.
+- The workload draws 114.1 mW against the plan's first estimate of 76 mW.
 - The BIST window's power has not been measured on run 21e.

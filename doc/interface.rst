@@ -109,9 +109,11 @@ missing on beat 1,353, is dropped whole: no output packet is made for it, and
 the sticky packet error bit of ``STATUS`` is set. After a missing ``tlast`` the
 loader takes and discards beats up to and including the next ``tlast``.
 
-``s_axis_tready`` is low while the core is in reset, until the core has received
-its configuration after a reset, while a section's buffer is still in use, while
-a BIST is pending or running, and for two cycles after it ends.
+``s_axis_tready`` is low while the core is in reset, after a core reset until the
+core has its set, while a section's buffer is still in use, while a BIST is
+pending or running, and for two cycles after it ends. After a core reset the
+core has its set within 1 us once ``rst_n`` and ``ring_rst_n`` are both released
+and ``ring_clk`` runs.
 
 Output stream
 -------------
@@ -181,15 +183,16 @@ The node number of boonville-shp is 0x21. Every byte is forwarded one
 ``ring_clk`` cycle later, with ``ring_out_valid`` and ``ring_out_first`` delayed
 alike. In a frame for this node the node sets bit 0 (done) of the status byte,
 and bit 1 (error) when the register does not exist, is read-only on a write, or
-is locked. A read replaces the data bytes with the register's value, and a read
-of a register that does not exist returns data bytes 0x00 with the error bit. A
-write takes effect when byte 6 arrives. Other bits of the status byte, and
-frames for other nodes, pass unchanged. A frame ends at a new ``ring_in_first``
-or at a gap in ``ring_in_valid``. A frame cut short is forwarded as it came. It
-has no effect when it ends before byte 6, and a write cut after byte 6 has
-already taken effect. ``ring_out_first`` is forwarded even while
-``ring_out_valid`` is low. During ``ring_rst_n`` the node forwards nothing and
-``ring_out_valid`` is low.
+is locked. A bit that arrives set stays set. A read replaces the data bytes
+with the register's value, and a read of a register that does not exist returns
+data bytes 0x00 with the error bit. A write takes effect when byte 6 arrives.
+Other bits of the status byte, and frames for other nodes, pass unchanged. A
+frame ends at a new ``ring_in_first`` or at a gap in ``ring_in_valid``. A frame
+cut short is forwarded as far as it came, a read's data bytes already replaced.
+It has no effect when it ends before byte 6, and a write cut after byte 6 has
+already taken effect. Out of reset, ``ring_out_first`` is forwarded even while
+``ring_out_valid`` is low. During ``ring_rst_n`` the node forwards nothing, and
+``ring_out_valid`` and ``ring_out_first`` are low.
 
 +--------+-------------+---------------------+--------------------------------------------------------------------------------------------+-------------+
 | Number | Name        | Access              | Bits                                                                                       | Default     |
@@ -204,19 +207,30 @@ already taken effect. ``ring_out_first`` is forwarded even while
 +--------+-------------+---------------------+--------------------------------------------------------------------------------------------+-------------+
 | 0x04   | ``CORING``  | read, write, staged | 14:0 ``CORE_THR``                                                                          | 0x0000_0040 |
 +--------+-------------+---------------------+--------------------------------------------------------------------------------------------+-------------+
-| 0x10   | ``STATUS``  | read                | 0 packet error, 1 set applied, 2 tile in progress, 3 BIST running, 31:16 output tile count | 0           |
+| 0x10   | ``STATUS``  | read                | - 0 packet error, sticky until a core reset                                                | 0           |
+|        |             |                     | - 1 set applied, high while the core holds an applied set. It reads 0 from a core reset    |             |
+|        |             |                     |   until the set has arrived.                                                               |             |
+|        |             |                     | - 2 tile in progress, high from a tile's start in the engine until its last beat has       |             |
+|        |             |                     |   entered the output FIFO. It reads 0 while a packet only loads, and while the last beats  |             |
+|        |             |                     |   wait in the FIFO.                                                                        |             |
+|        |             |                     | - 3 BIST running, high from the BIST's start to its end, not while it is pending           |             |
+|        |             |                     | - 31:16 output tile count, the number of output packets whose last beat has been sent      |             |
 +--------+-------------+---------------------+--------------------------------------------------------------------------------------------+-------------+
 
 Unlisted bits read 0 and are ignored on writes. A write of 1 to ``CTRL`` bit 0
 commits: the staged set is copied to the committed copy and sent to the core. A
 write of 0 to ``CTRL`` bit 0 is accepted and does nothing. Writes to ``ID`` and
 ``STATUS`` get the error bit. The lock holds from the commit until the core
-acknowledges the set. While it holds, ``CTRL`` bit 0 reads 1 and writes to
-``BLEND``, ``TEXTURE``, ``CORING`` and ``CTRL`` are refused with the error bit.
-The set applies from the core's next tile start after its arrival. ``STATUS`` is a copy
-that the core refreshes continuously; its tile count counts output packets
-whose last beat has been sent, and its packet error bit is sticky until a core
-reset.
+acknowledges the set. It clears within 1 us of the commit's byte 6 while
+the core is out of reset, and holds while the core is in reset. While it holds,
+``CTRL`` bit 0 reads 1 and writes to ``BLEND``, ``TEXTURE``, ``CORING`` and
+``CTRL`` are refused with the error bit. The set applies from the core's next
+tile start after its arrival.
+
+``STATUS`` is a copy that the core refreshes continuously. The copy is at most
+1 us old while ``clk`` and ``ring_clk`` run. During a core reset it keeps the
+last copy sent, until the core's first refresh after the release. A ring reset
+clears the copy, and the core's first refresh after the release sets it again.
 
 TAP
 ---
@@ -245,17 +259,21 @@ selects IDCODE and clears the BIST request, as ``jtag_trst_n`` does.
 +--------+-----------------+----------------------------------------------+
 
 Data registers shift least significant bit first. A BIST is started by updating
-``BIST_CTRL`` to 1. The core starts the BIST only between input packets, once
-the halves, the engine and the output FIFO are empty. Tiles already loaded are
-processed and sent first. The BIST runs March C- on every macro twice, once
-with a solid data background and once with a background whose even and odd
-bits differ, so that a short between neighbouring data bits sets the macro's
-fail bit. Its length is given in the specification, section Memory BIST.
-``done`` rises when the BIST has finished. The fail bits are valid while ``done`` is high, and ``BIST_STATUS`` reads them as 0
-while ``done`` is low. Updating ``BIST_CTRL`` to 0 clears ``done``. A request
-that falls while the BIST is pending cancels it, and one that falls while the
-BIST runs lets it finish without setting ``done``. A request that was already
-high when a core reset ended is ignored until it has been seen low.
+``BIST_CTRL`` to 1. An update to 1 while the request is 1 does nothing, and a
+new BIST needs an update to 0 first. The core starts the BIST only between input
+packets, once the halves, the engine and the output FIFO are empty. Tiles
+already loaded are processed and sent first. The BIST runs March C- on every
+macro twice, once with a solid data background and once with a background whose
+even and odd bits differ, so that a short between neighbouring data bits sets
+the macro's fail bit. Its length is given in the specification, section Memory BIST.
+``done`` rises when the BIST has finished. The fail bits are valid while
+``done`` is high, and ``BIST_STATUS`` reads them as 0 while ``done`` is low.
+Updating ``BIST_CTRL`` to 0 clears ``done``. A request that falls while the BIST
+is pending cancels it. One that falls while the BIST runs and stays low lets the
+BIST finish without setting ``done``. A request that falls and rises again while
+the BIST runs is taken as held, so ``done`` is set at the BIST's end and no
+second BIST runs. A request that was already high when a core reset ended is
+ignored until it has been seen low.
 
 +----------+-----------------------+----------+-----------------------+
 | Fail bit | Macro                 | Fail bit | Macro                 |
