@@ -86,10 +86,12 @@ def pending_rows(path):
 
 
 def stage_of(block):
-    # Routed once any signal net has a wire
+    # Routed once any signal net has a wire, tree once the clock tree's buffers are in
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None:
             return "routed"
+    if any(inst.getName().startswith("clkbuf_") for inst in block.getInsts()):
+        return "tree"
     return "placed"
 
 
