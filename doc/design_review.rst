@@ -146,8 +146,8 @@ typical-corner SRAM Liberty and are estimates.
 | DR-24 | The plan gave the trial outline and no grid dimensions, halo or | low      | The plan states the frozen outline, the halo, the grid and the   | ``make check-targets``                                     |
 |       | die coordinates of the keep-out.                                |          | keep-out obstruction from the die corner to 250 um into the core.|                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
-| DR-25 | The outline was derived from run 14's area; the gaps lengthen   | low      | Kept: the die is fixed by the locked goal. Placed utilisation of | ``make check-targets`` (utilisation line)                  |
-|       | about 1,000 nets and may add 0.022 mm2 of repeaters (52.3%).    |          | the gapped floorplan is reported each run (run 18: 50.8%).       |                                                            |
+| DR-25 | The outline was derived from run 14's area; the gaps lengthen   | low      | Kept: the die is fixed by the locked goal. Run 32 reads 50.9%    | ``make check-targets`` (utilisation line)                  |
+|       | about 1,000 nets and may add 0.022 mm2 of repeaters (52.3%).    |          | placed (an open item) and 52.0% on its tree database.            |                                                            |
 +-------+-----------------------------------------------------------------+----------+------------------------------------------------------------------+------------------------------------------------------------+
 
 Clock and grid revision

@@ -252,3 +252,11 @@ fill.
 |     |          | at the end of the     |        |         |         |          |     |           |                                  |
 |     |          | session               |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 32  | 0127220  | mended loader: clean  | -0.184 | -1.82   | -0.273  | 408      |     | 0.940 mm2 | A BIST start against a packet's  |
+|     |          | checkout, 12 threads; |        |         |         |          |     | placed    | first beat, and check-targets at |
+|     |          | placed 50.9%, -0.184  |        |         |         |          |     |           | freeze                           |
+|     |          | ns; tree database     |        |         |         |          |     |           |                                  |
+|     |          | 52.0%; in detailed    |        |         |         |          |     |           |                                  |
+|     |          | route at the end of   |        |         |         |          |     |           |                                  |
+|     |          | this record           |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

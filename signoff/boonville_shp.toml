@@ -134,7 +134,7 @@ says = "FAIL s_axis_tready unknown"
 [[fault]]
 name = "keepout_cell"
 build = "openroad -python -exit scripts/make_fault.py -- keepout-cell --odb build/flow/results/ihp-sg13g2/boonville_shp/base/3_place.odb"
-command = "openroad -python -exit scripts/check_targets.py -- --odb build/flow/results/ihp-sg13g2/boonville_shp/base/3_place.odb --config flow/config.mk"
+command = "openroad -python -exit scripts/check_targets.py -- --odb build/flow/results/ihp-sg13g2/boonville_shp/base/3_place.odb --config flow/config.mk --freeze --stitched --pending signoff/pending"
 says = "FAIL keep-out clear"
 needs = ["build/flow/results/ihp-sg13g2/boonville_shp/base/3_place.odb"]
 release = true

@@ -1,0 +1,124 @@
+A BIST start against a packet's first beat, and check-targets at freeze
+=======================================================================
+
+This record covers a BIST request that started the BIST under an input
+packet, its mend in the loader (commit 0127220), the bench run that finds it,
+the check-targets settings held since RTL freeze, and run 32, the layout of
+the mended RTL.
+
+The miss
+--------
+
+On an idle core with ``s_axis_tready`` high, the cycle after the request
+synchroniser's output rises is the BIST controller's first PENDING cycle.
+``s_axis_tready`` is registered from the previous cycle's ``bist_hold``, so
+the input is still open in that cycle. A first beat offered there is
+accepted, and in the same edge the controller leaves PENDING, since
+``core_idle`` is still high: the loader's ``idle`` term read only
+``in_packet``, ``head_valid``, ``skid_valid`` and the write enables, none of
+which sees a beat accepted in the current cycle. ``in_packet`` then keeps the
+input open to the end of the packet while March C- runs on the window macros
+that the loader writes.
+
+The mend (commit 0127220) adds the accepted beat to the loader's ``idle``, so
+the controller stays in PENDING for that edge and then waits for the packet's
+end and an empty core, as the interface specification's TAP section asks.
+``core_idle`` is the only decision that reads the loader's ``idle``.
+
+The bench
+---------
+
+The ``bist`` run now starts with a sweep on packets 0 to 6 of the ``bist``
+case (now ten tiles, ``model/gen_cases.py``). For each offset from 0 to 6,
+on an idle core, the first beat of the next packet is offered from the
+(offset + 1)-th ``clk`` edge after the ``jtag_tck`` edge that updates
+``BIST_CTRL`` to 1. The run checks that exactly one input hold of at least a
+BIST's length (10,240 cycles) follows, that the packet's first and last
+accepted beats both lie outside it, that the BIST ends with done and fail
+bits 0, and that the tile is exact. The rest of the ``bist`` run is
+unchanged on packets 7 to 9. The bench still has twelve runs.
+
+Both RTL versions were run with a Verilator build of the bench made by hand
+(``--binary --timing``, the SRAM views' behavioural model and a latch model
+of ``sg13g2_slgcp_1``), ``+test=bist +period_ns=7.5``:
+
+========  =======================  ===========================  =============
+Offset    Packet accepted, cycles  Input held, cycles           Outcome
+========  =======================  ===========================  =============
+0         1,622 to 2,975           2,976 to 16,926              packet first
+1         18,556 to 19,909         19,910 to 33,310             packet first
+2         34,903 to 36,256         36,257 to 49,694             packet first
+3         51,251 to 52,604         52,605 to 66,078             packet first
+4         77,847 to 79,200         67,599 to 77,847             BIST first
+5         93,127 to 94,480         82,879 to 93,127             BIST first
+6         109,513 to 110,866       99,265 to 109,513            BIST first
+========  =======================  ===========================  =============
+
+That is the mended RTL, ``BENCH PASS``. Before the mend, offsets 0 to 2
+read the same and offset 3 stops on the wrapper assertion
+(``sram_256x64: access next to a change of A_BIST_EN`` in
+``u_mem_win_h1_b0``). With the run kept going past assertion errors
+(``+verilator+error+limit+100000``), the bench's own checks fail it:
+``BENCH FAIL bist: tile 3 (tag 0b0003) beat 0: expected (set 0) ... tdata
+16a481a1016b8eb6, got ... tdata 16aa82aa02aa8eaa``.
+
+``make bench`` (sign-off's lock, design and bench checks) passes on the
+mended RTL with the new run: 17 of 17 items, 37 s at 3 jobs. ``make
+mutants`` passes (2 of 2 items, 181 s), with the same two survivors as
+before (22 and 90), and ``make coverage`` passes (3 of 3 items, 53 s).
+
+check-targets at freeze
+-----------------------
+
+``make check-targets`` gave the script neither ``--freeze`` nor
+``--stitched``, so utilisation was only reported and a design without scan
+chains passed, and it read the placed database in CI and in ``make signoff``
+alike. It now always passes both flags, ``make signoff`` gives it the ECO
+variant's ``6_final.odb``, and the fault entry of sign-off's faults check
+runs it with the same flags. A failing target with a row
+``check-targets:TARGET:STAGE`` in signoff/pending reads OPEN and the check
+exits 0, as sign-off treats its own open items; a row under which the target
+passes, or that names no target, fails the check. The stage is read from
+the database: routed once a signal net has a wire, tree once the clock
+tree's buffers are in, else placed.
+
+On run 32's databases (commit 9e8a956's script):
+
+- ``3_place.odb`` with no open row: ``FAIL utilisation: 50.9% (cells 0.940
+  mm2, macros 1.316 mm2, core less keep-out 4.429 mm2), target 52% within a
+  point``, ``CHECK TARGETS FAIL``, exit 1; every other target PASS, among
+  them ``8 chains, lengths [868, 868, 868, 868, 868, 868, 868, 868]``.
+- The same with the row ``check-targets:utilisation:placed``: ``OPEN
+  utilisation``, ``CHECK TARGETS OPEN``, exit 0.
+- The same with two more rows, one on a passing target and one naming
+  none: ``FAIL die aspect: ... passes, but is listed as open`` and ``FAIL
+  open item check-targets:no-such:placed: names no target``, exit 1.
+- A missing database: ``FAIL database: ... not found``, exit 1.
+- ``4_cts.odb``: ``utilisation 52.0% (cells 0.985 mm2)``, ``CHECK TARGETS
+  PASS``.
+
+The plan defines utilisation with the cells after the tree and repair, and
+the tree database meets the specification's 52%. The placed database does
+not (50.9%), so it stands in signoff/pending as an open item, and the outline
+fixed at RTL freeze is kept. The final database has not been checked yet.
+
+Run 32
+------
+
+A clean clone of commit 0127220 with an empty build folder, ``make signoff
+NUM_CORES=12`` from 05:57 UTC. Synthesis and placement differ from run 31's
+through the mend:
+
+==========================  ==========  ==========  ==========
+Figure                      Run 22      Run 31      Run 32
+==========================  ==========  ==========  ==========
+Placed utilisation          50.8%                   50.9%
+Placed WNS, slow (ns)       -0.259                  -0.184
+Global route overflow       102 edges   117 edges   408 edges
+==========================  ==========  ==========  ==========
+
+Run 31's placed figures are not in its records. Of the 391 regions in run
+32's congestion report, 329 lie between the chroma pairs and east of them (x
+2,000 to 3,000 um, y 500 to 1,500 um) and 62 by the keep-out's north-east
+corner, the two places named for run 22; no edge is more than 5 horizontal or
+10 vertical tracks over.

@@ -33,23 +33,22 @@ corner and hold with +0.031 ns at the fast corner in every mode; DRC (kit
 deck, no waiver), LVS, antennas and drop pass. The work since release 1.0
 is under "Since release 1.0" below.
 
-Release 1.1 is not made. Its run (run 28, commit f11441c, a clean
-checkout) routed and went through the ECO's four rounds with no router
-violation, but its sign-off fails on two SRAM data pins over the slew
-limit, one pin at 300.8 fF against 300 fF and a 9 ps recovery miss in the
-capture and shift modes (runs/018). With the ECO's fixes for those
-(runs/019), one more sizing round on run 28's final database (run 30) gives
-a layout on which the whole sign-off run passes every design check (29,
-DRC and LVS among them; setup +0.066 ns, hold +0.041 ns) and fails only
-`record`, since that run was not recorded and its excepted endpoints
-(3,302) differ by 2.7% from release 1.0's recorded 3,214; its own checks
-pass but the clock check. Run 30 is a trial on a database that no single
-run at one commit made, not a release. A third release run (run 31, commit
-1113e0b, 12 threads) reached its routed database in 2 h 51 min and was
-stopped in its first ECO round at the end of the working session. The clock check reads 976 ps, 3.317 ns
-and 2,792 narrow trunk segments on it; the strict antenna deck passes on its
-GDS, as do check-targets, scan-shift, reset-xcheck, bist-netlist,
-views-check and the grid check (Metal1 77.9% of the derated limit).
+Release 1.0's RTL can start a BIST under an input packet: a packet whose
+first beat is offered in the BIST's first pending cycle is taken while the
+BIST runs, and its tile comes out with the BIST's background in place of its
+data. The loader now counts a beat accepted in the current cycle as busy, and
+the bench's `bist` run offers a first beat at every clk offset from 0 to 6
+cycles after the request (runs/020). No layout of the mended RTL has been
+signed off yet. Its run (run 32, a clean checkout of commit 0127220, 12
+threads) was in its route when this was written.
+
+Release 1.1 is not made. The layouts made since release 1.0 carry the RTL
+before the mend. The nearest, run 30 (one more ECO sizing round on run 28's
+final database, runs/019), passes every design check of the whole sign-off
+run (setup +0.066 ns, hold +0.041 ns) and fails `record` (unrecorded); its
+own checks pass but the clock check (977 ps, 3.318 ns, 2,792 narrow trunk
+segments). Run 30 is a trial on a database that no single run at one commit
+made, and its check-targets ran on the placed database only.
 
 ## Targets
 
@@ -60,14 +59,14 @@ Figures are from the release run (run 22 in the run table: run 21's flow from a 
 | Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.259 ns; sign-off after the ECO: setup +0.101 ns in func and +0.115 ns in capture and shift at the slow corner (before the ECO: -2.80 ns, the ECO's own extraction) | 22 |
 | Hold | no violation after repair | sign-off after the ECO: +0.031 ns at the fast corner, +0.178 ns at the slow corner, in every mode | 22 |
 | Throughput | 2,048 cycles a tile | 2,048 (`FIGURE tile_cycles` of `test=workload`) | bench |
-| Function | bench passes, 90% coverage, mutant bars | sign-off's bench, coverage and mutants pass; both mutant survivors proven equivalent by `make mutant-proofs` (sby, 6 min; survivor 90 in func mode only) | 22 |
+| Function | bench passes, 90% coverage, mutant bars | release 1.0: sign-off's bench, coverage and mutants pass; both mutant survivors proven equivalent by `make mutant-proofs` (sby, 6 min; survivor 90 in func mode only). The `bist` run's first-beat sweep, added since, fails on release 1.0's RTL; on the mended RTL `make bench` (17 of 17 items), `make coverage` and `make mutants` pass, with the same two survivors (runs/020) | 22, bench |
 | Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv and gatesim pass on the final netlist | 22 |
 | Size | about 32,000 cells | 50,535 placed cells without buffers, 90,034 synthesised cells with ABC's buffers | 22 |
-| Outline | twice as wide as tall, 52% utilisation | core 2,993 x 1,501 um, die 3,243 x 1,622 um, derived at RTL freeze; 50.8% placed | 22 |
-| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire on the final database; blockage on every layer (`make check-targets`) | 22 |
-| Pin edges | stream in west, out east, ring and TAP north | as specified (`make check-targets`, and the LEF view by `make views-check`) | 22 |
+| Outline | twice as wide as tall, 52% utilisation | core 2,993 x 1,501 um, die 3,243 x 1,622 um, derived at RTL freeze; 50.9% placed (open in signoff/pending), 52.0% after the tree (`make check-targets`); the final database is held to the same band by `make signoff`, not yet run on the mended RTL | 32 |
+| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire on the placed and tree databases; blockage on every layer (`make check-targets`); the wire branch was read on run 17's and 18's routed databases (verification plan) | 32 |
+| Pin edges | stream in west, out east, ring and TAP north | as specified on the placed and tree databases (`make check-targets`, run 32); the LEF view of release 1.0 by `make views-check` (run 22) | 32, 22 |
 | Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 | 22 |
-| Scan | 8 balanced chains, full scan | 8 chains of 868 flops (`make check-targets`); shift through every chain passed on the final netlist (`make scan-shift`) | 22 |
+| Scan | 8 balanced chains, full scan | 8 chains of 868 flops on the placed and tree databases (`make check-targets`, run 32); shift through every chain passed on release 1.0's final netlist (`make scan-shift`, run 22) | 32, 22 |
 | Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 22 |
 | Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 22 |
 | Clock slew | sign-off's clock checks | pass; 142.7 ps at the typical corner against 150 ps | 22 |
@@ -115,7 +114,7 @@ scipy`), for its sparse solve of the rails as drawn.
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-targets` | the floorplan and scan target check |
+| `make check-targets` | the floorplan and scan targets, utilisation held and chains required, on the placed database (`TARGET_DB=` for another; `make signoff` gives the final one); a failing target with a row in signoff/pending reads OPEN |
 | `make gds` | the flow to the routed database, the ECO stage and GDS |
 | `make views`, `make views-check` | the hand-off views from the ECO database, and their read-back test |
 | `make scan-shift`, `make bist-netlist`, `make reset-xcheck` | netlist simulations (`NETLIST=`) |
@@ -190,27 +189,20 @@ signoff/pending under a key of its own:
   global and the detailed route, on the block matcher's `window_row`
   paths. Not yet through the ECO and sign-off (runs/018).
 - Release 1.1 (one `make signoff` at one commit from a clean checkout) has
-  not been made. Run 28 (commit f11441c) was finished by a second `make
-  signoff` in the same checkout: the ECO took 5 h 31 min at 8 threads and
-  left +0.105 ns in its own timing with 2 slew pins; sign-off fails on
-  those two pins (`A_DIN[20]` of `u_mem_chroma_h0_0` and
-  `u_mem_win_h0_b2`, 0.7355 ns against 0.5952 ns at the slow corner), on
-  `_139635_/Y` at 300.8 fF and on recovery from `rst_n` to
-  `macro_bist_en[10]` in the capture and shift modes (-0.0088 ns, 3
-  endpoints) (runs/018). Their causes and the ECO's fixes are in runs/019:
-  one more sizing round with the fixes on run 28's final database (run 30)
-  passes every design check of the whole sign-off run (setup +0.066 ns,
-  hold +0.041 ns; `record` fails, unrecorded, on the excepted endpoint
-  count against release 1.0's). Run 31 (commit 1113e0b, 12 threads) is the
-  third release 1.1 run, stopped in its first ECO round; a second `make
-  signoff NUM_CORES=12` in its checkout keeps its routed database and
-  starts the ECO again at that round. Run 25 (commit
-  b77d36d) and run 28's first invocation were stopped in their first ECO
-  round; all three routes are bit for bit run 23's. The whole run takes
-  about 8.5 hours at 8 threads (2 h 58 min to the routed database, 5 h 31
-  min of ECO, 4 min of views, then the sign-off), more than one working
-  session; an ECO that is stopped now starts again at the round it stopped
-  in. Run 23's whole sign-off did not run either.
+  not been made. Since commit 0127220 it needs the mended loader, so runs 28
+  to 31, made before the mend, cannot be it. Run 28 (commit f11441c) failed
+  sign-off on two SRAM data pins over the slew limit, one pin at 300.8 fF
+  and a 9 ps recovery miss in the capture and shift modes (runs/018); the
+  ECO's fixes for those are in runs/019, and run 30 (one more sizing round
+  with them on run 28's final database) passes every design check of the
+  whole sign-off run. Run 32 (commit 0127220, 12 threads) is the first run
+  of the mended RTL. The whole run takes longer than one working session
+  (run 28: 2 h 58 min to the routed database and 5 h 31 min of ECO at 8
+  threads, then the views and the sign-off); a second `make signoff` in the
+  same checkout keeps every finished stage and ECO round and goes on.
+- Placed utilisation reads 50.9% against 52% within a point (run 32,
+  `check-targets:utilisation:placed` in signoff/pending); the tree database
+  reads 52.0%.
 - The release run's checkout was moved twice between its steps (see Release
   1.0), and the ECO trials that chose the four rounds ran by hand at 4 to 6
   threads with the scripts of their time (runs/014).
@@ -261,6 +253,10 @@ them after each route; one more sizing round with these on run 28's final
 database (run 30) passes every design check of the whole sign-off run and
 every own check but the clock check, and a third release 1.1 run (run 31)
 was started.
+Since then (runs/020): the loader no longer lets a BIST start under a
+packet's first beat, the bench's `bist` run sweeps a first beat across the
+BIST's start, check-targets holds utilisation and requires the chains on
+every database it reads, and run 32 lays out the mended RTL.
 
 ## Release 1.0
 
@@ -273,7 +269,9 @@ and to commit 139340d (signoff/pending) for `make signoff` (views, the whole
 sign-off with `--record` and the own checks, 56 min 17 s). The whole
 sign-off gave SIGNOFF PASS with 30 checks passing, and `signoff run
 --release` on the same checkout afterwards SIGNOFF PASS with 31 (20 min); the
-own checks gave check-targets, scan-shift, reset-xcheck, bist-netlist and views-check PASS,
+own checks gave check-targets (on the placed database, with utilisation
+reported only and chains not required, as the target then ran),
+scan-shift, reset-xcheck, bist-netlist and views-check PASS,
 clock-check and grid-check FAIL as listed above; `make antenna-strict` on
 the release GDS afterwards FAIL (the 7 gate polygons above). The commits
 after 139340d change documents, the run records, runs/signoff.csv (written by
