@@ -530,6 +530,11 @@ Open items
 - Release 1.0 is not signed off, because the clock check, the grid check and
   the strict antenna deck fail (see the head of these notes). Timing closes
   with the present clock tree, and sign-off's antenna check passes.
+- Release 1.0's loader can start a BIST under an input packet whose first
+  beat is offered in the BIST's first pending cycle, and that tile then
+  carries the BIST's background. Software that requests a BIST only with
+  the input stream stopped avoids it. The RTL is mended, and no layout of
+  the mended RTL has been signed off yet.
 - The chip's clock tree must balance the block's ``clk`` insertion delay (see
   Clocks); its spread across the block's registers is about 1.1 ns.
 - The simulation netlist leaves out the 3,848 antenna diodes that the SPEF
