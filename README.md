@@ -209,54 +209,33 @@ signoff/pending under a key of its own:
 
 ## Since release 1.0
 
-The flow now lays the grid additions at the floorplan (the south joins of the
-straps that span the core, and a Metal5 VSS bar outside the outer edge of
-each inner row), the ECO repairs antennas after each route with the metal
-layers' cumulative limit lowered by 40% (runs/016; the earlier 10% margin of
-`repair_antennas` acted on the vias alone), and `make signoff` runs `make
-antenna-strict` with the other own checks. The grid check judges the rails
-at their drawn resistance, since the solver ties every cell's supply pin
-nodes together by 1 mOhm (runs/015, verification plan). The two surviving
-mutants are proven equivalent (`make mutant-proofs`, in CI). A designed
-clock tree top is in trial behind `CLOCK_TOP=1` (plan, Clock tree; design
-review DR-26 to DR-34). Run 23 built this flow from a clean checkout (commit
-85bd932) to its final database: route with no violation, the ECO in four
-rounds to +0.108 ns setup and +0.045 ns hold in its own timing, and
-`make grid-check` on the final database passing with every layer under 80%
-of the derated limit (Metal1 72.3%). Its whole sign-off had not finished when
-this was written, and its clock check fails as release 1.0's does (927 ps,
-3.114 ns, 2,804 narrow trunk segments). Figures are in runs/015.
-Since then (runs/016): the cause of the strict antenna gates is found and
-the ECO's repair changed, which passed the deck when run 23's last ECO round
-was routed again that way (run 23a); the BIST window draws 113.20 mW on run
-23's final netlist against the workload's 114.15 mW; the designed tree top
-was routed to the end (run 24: 555 ps, 2.442 ns, 58 narrow trunk segments
-before any ECO) and its local trees are now split under the fanout limit;
-and a release 1.1 run (run 25) was started and stopped in its ECO.
-Since then (runs/017): `make signoff` runs the own checks beside the whole
-sign-off run (grid-check after it, since it reads sign-off's power table);
-the designed top's skew on routed wires was traced to the trunk's east-west
-split; a balance of the local trees in the ECO on the extracted wires was
-tried on run 24 and made it worse (856 ps, run 24e), since the trunk
-changed in the ECO after the plan was made; a second release 1.1 run (run 28) was started and
-stopped in its ECO.
-Since then (runs/018): run 28 was finished in its checkout and fails
-sign-off on its last slew, capacitance and test-mode recovery pins; an
-ECO that is stopped now starts again at the round it stopped in; and the
-flow repairs on the global routes with the overflow left (run 29: the
-routed base 1.05 ns better than run 28's).
-Since then (runs/019): the ECO counts pins within 10% of a slew or
-capacitance limit as violating, splits the loads of a largest buffer
-rather than weakening it, swaps the weak buffers that `repair_design` adds
-for `sg13g2_buf_4`, repairs the test modes to a 0.3 ns margin and times
-them after each route; one more sizing round with these on run 28's final
-database (run 30) passes every design check of the whole sign-off run and
-every own check but the clock check, and a third release 1.1 run (run 31)
-was started.
-Since then (runs/020): the loader no longer lets a BIST start under a
-packet's first beat, the bench's `bist` run sweeps a first beat across the
-BIST's start, check-targets holds utilisation and requires the chains on
-every database it reads, and run 32 lays out the mended RTL.
+The RTL, flow and checks differ from release 1.0's in these ways (records in
+runs/015 to runs/020):
+
+- The loader counts a beat accepted in the current cycle as busy, so a BIST
+  cannot start under a packet's first beat, and the bench's `bist` run
+  sweeps a first beat across the BIST's start.
+- The floorplan lays grid additions: the south joins of the straps that span
+  the core, and a Metal5 VSS bar outside the outer edge of each inner row.
+- The global-route step repairs timing with the overflow left
+  (`GRT_REPAIR=1`).
+- The ECO counts pins within 10% of a slew or capacitance limit as
+  violating, splits the loads of a largest buffer instead of weakening it,
+  swaps the weak buffers that `repair_design` adds for `sg13g2_buf_4`,
+  repairs the test modes to a 0.3 ns margin and times them after each
+  route, repairs antennas after each route with the metal layers'
+  cumulative limit lowered by 40%, and starts again at the round it stopped
+  in.
+- `make signoff` runs the own checks beside the whole sign-off run
+  (grid-check after it, since it reads sign-off's power table), with
+  antenna-strict among them and check-targets on the final database.
+  check-targets holds utilisation and requires the scan chains.
+- The grid check judges the rails at their drawn resistance, since the
+  solver ties every cell's supply pin nodes together by 1 mOhm.
+- The two surviving mutants are proven equivalent (`make mutant-proofs`, in
+  CI).
+- A designed clock tree top is in trial behind `CLOCK_TOP=1` (plan, Clock
+  tree; design review DR-26 to DR-34). It is not the default.
 
 ## Release 1.0
 
