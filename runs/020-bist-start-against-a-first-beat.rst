@@ -62,6 +62,11 @@ read the same and offset 3 stops on the wrapper assertion
 ``BENCH FAIL bist: tile 3 (tag 0b0003) beat 0: expected (set 0) ... tdata
 16a481a1016b8eb6, got ... tdata 16aa82aa02aa8eaa``.
 
+The same two builds with ``SAD_COLUMNS`` set to 17 in a copy of the RTL,
+and the cases generated for 17 columns (``model/gen_cases.py --sad-columns
+17``) in that copy, read the same: offset 3 stops on the same assertion
+before the mend, and every offset passes after it, with the same cycles.
+
 ``make bench`` (sign-off's lock, design and bench checks) passes on the
 mended RTL with the new run: 17 of 17 items, 37 s at 3 jobs. ``make
 mutants`` passes (2 of 2 items, 181 s), with the same two survivors as
