@@ -127,3 +127,28 @@ Run 31's placed figures are not in its records. Of the 391 regions in run
 2,000 to 3,000 um, y 500 to 1,500 um) and 62 by the keep-out's north-east
 corner, the two places named for run 22; no edge is more than 5 horizontal or
 10 vertical tracks over.
+
+The detailed route reached 0 violations in its first pass (about 36 min,
+18 violations left after the twelfth iteration, 0 after the stubborn-tile
+iteration). The antenna repair rounds found 539, 34 and 1 nets, each routed
+again to 0 violations, and the routed database was written at 09:20 UTC
+(3 h 23 min from the start; run 31: 2 h 51 min, rounds of 477, 23, 2, 1 and
+1 nets). The antenna rounds took about 2 h 25 min of that, the first
+round's reroute starting from 19,976 violations.
+
+The ECO's base session read the routed database, extracted:
+
+==========================  =================  =================
+ECO base, slow corner       Run 31             Run 32
+==========================  =================  =================
+func setup WNS / TNS (ns)   -2.003 / -95.54    -1.616 / -275.46
+func hold WNS (ns)          -0.032             -0.227
+fast hold WNS (ns)          -0.086             -0.117
+slew / capacitance pins     227 / 10           285 / 29
+==========================  =================  =================
+
+Round 1's functional repair swapped 66 weak buffers, sized 111 drivers and
+buffered 98, and ended at +0.105 ns setup and +0.095 ns hold (slow), +0.050
+ns hold (fast), with 0 slew and capacitance pins, on its estimates; the
+capture and shift sessions ended at +0.493 ns setup and +0.050 ns fast
+hold. Its route session started at 09:33 UTC.
