@@ -71,6 +71,11 @@ before the mend, and every offset passes after it, with the same cycles.
 mended RTL with the new run: 17 of 17 items, 37 s at 3 jobs. ``make
 mutants`` passes (2 of 2 items, 181 s), with the same two survivors as
 before (22 and 90), and ``make coverage`` passes (3 of 3 items, 53 s).
+Sign-off's gatesim check on run 32's synthesized netlist (``signoff run
+--only gatesim``, 3 jobs, 88 s) passes every run from its three random starts
+and from all ones; the ``bist`` run takes about 5 s of the simulator's time
+there, against 0.6 s for ``workload``. Its final-netlist half could not run,
+since no final database of the mended RTL exists yet.
 
 check-targets at freeze
 -----------------------
