@@ -156,4 +156,22 @@ Round 1's functional repair swapped 66 weak buffers, sized 111 drivers and
 buffered 98, and ended at +0.105 ns setup and +0.095 ns hold (slow), +0.050
 ns hold (fast), with 0 slew and capacitance pins, on its estimates; the
 capture and shift sessions ended at +0.493 ns setup and +0.050 ns fast
-hold. Its route session started at 09:33 UTC.
+hold. Its route session started at 09:33 UTC: the incremental route and
+two antenna rounds (42 and 2 nets), then the first antenna margin round (498
+nets), whose reroute was still converging (921 violations after its fifth
+iteration) when the run was stopped at the end of the working session.
+Round 1 is not stamped and will be redone by the next ``make signoff`` in
+the same checkout, which keeps synthesis to route.
+
+Open
+----
+
+- No layout of the mended RTL has been through the ECO, the views or the
+  sign-off. The bench of run 32's checkout (commit 0127220) lacks the sweep,
+  so its checkout is brought to a later commit before the sign-off; the
+  commits after 0127220 change none of the flow's stage sources.
+- The global route's overflow (408 edges against run 31's 117) and the base
+  TNS (-275.46 ns against -95.54 ns) are not traced.
+- The sweep's before and after runs, and the runs at 17 columns, used a
+  Verilator build of the bench made by hand; sign-off's bench ran on the
+  mended RTL alone.

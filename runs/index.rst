@@ -252,11 +252,17 @@ fill.
 |     |          | at the end of the     |        |         |         |          |     |           |                                  |
 |     |          | session               |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
-| 32  | 0127220  | mended loader: clean  | -0.184 | -1.82   | -0.273  | 408      |     | 0.940 mm2 | A BIST start against a packet's  |
+| 32  | 0127220  | mended loader: clean  | -1.616 | -275.46 | -0.227  | 408      | 0   | 0.940 mm2 | A BIST start against a packet's  |
 |     |          | checkout, 12 threads; |        |         |         |          |     | placed    | first beat, and check-targets at |
-|     |          | placed 50.9%, -0.184  |        |         |         |          |     |           | freeze                           |
-|     |          | ns; tree database     |        |         |         |          |     |           |                                  |
-|     |          | 52.0%; in detailed    |        |         |         |          |     |           |                                  |
-|     |          | route at the end of   |        |         |         |          |     |           |                                  |
-|     |          | this record           |        |         |         |          |     |           |                                  |
+|     |          | placed 50.9%, tree    |        |         |         |          |     |           | freeze                           |
+|     |          | database 52.0%;       |        |         |         |          |     |           |                                  |
+|     |          | routed with 0         |        |         |         |          |     |           |                                  |
+|     |          | violations in 3 h 23  |        |         |         |          |     |           |                                  |
+|     |          | min (antenna rounds   |        |         |         |          |     |           |                                  |
+|     |          | 539/34/1); ECO base   |        |         |         |          |     |           |                                  |
+|     |          | shown; stopped in ECO |        |         |         |          |     |           |                                  |
+|     |          | round 1 (first        |        |         |         |          |     |           |                                  |
+|     |          | antenna margin round) |        |         |         |          |     |           |                                  |
+|     |          | at the end of the     |        |         |         |          |     |           |                                  |
+|     |          | session               |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

@@ -40,7 +40,8 @@ data. The loader now counts a beat accepted in the current cycle as busy, and
 the bench's `bist` run offers a first beat at every clk offset from 0 to 6
 cycles after the request (runs/020). No layout of the mended RTL has been
 signed off yet. Its run (run 32, a clean checkout of commit 0127220, 12
-threads) was in its route when this was written.
+threads) routed with no violation and was stopped in its first ECO round at
+the end of the working session (runs/020).
 
 Release 1.1 is not made. The layouts made since release 1.0 carry the RTL
 before the mend. The nearest, run 30 (one more ECO sizing round on run 28's
