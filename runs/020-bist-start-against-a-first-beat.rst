@@ -38,7 +38,7 @@ accepted beats both lie outside it, that the BIST ends with done and fail
 bits 0, and that the tile is exact. The rest of the ``bist`` run is
 unchanged on packets 7 to 9. The bench still has twelve runs.
 
-Both RTL versions were run with a Verilator build of the bench made by hand
+Both RTL versions were run with a Verilator build of the bench outside sign-off
 (``--binary --timing``, the SRAM views' behavioural model and a latch model
 of ``sg13g2_slgcp_1``), ``+test=bist +period_ns=7.5``:
 
@@ -173,5 +173,5 @@ Open
 - The global route's overflow (408 edges against run 31's 117) and the base
   TNS (-275.46 ns against -95.54 ns) are not traced.
 - The sweep's before and after runs, and the runs at 17 columns, used a
-  Verilator build of the bench made by hand; sign-off's bench ran on the
+  Verilator build of the bench outside sign-off; sign-off's bench ran on the
   mended RTL alone.
