@@ -163,13 +163,62 @@ iteration) when the run was stopped at the end of the working session.
 Round 1 is not stamped and will be redone by the next ``make signoff`` in
 the same checkout, which keeps synthesis to route.
 
+The ECO, second invocation
+--------------------------
+
+The checkout was brought from commit 0127220 to 3c92676 with ``git pull
+--ff-only`` (the later commits change the bench, its cases,
+``scripts/check_targets.py``, signoff/pending, the sign-off configuration's
+fault entry and documents, none of the flow's stage sources), and ``make
+signoff NUM_CORES=12`` ran again from 11:11:42 UTC. It found synthesis to
+route up to date and redid the ECO from round 1, which was not stamped. The
+base session read the same figures as the first invocation, to the
+picosecond.
+
+ECO rounds, in the ECO's own timing of the functional mode (slow setup, fast
+hold; slew and capacitance counts are pins):
+
+=====  =====  ==========  ===========  ===========  ===========  ===========  =================
+Round  Start  Nets        Setup WNS    Setup TNS    Hold WNS     Slew / cap   Antenna rounds:
+       (UTC)  touched by  after route  after route  after route  after route  kit limit;
+              the edits   (ns)         (ns)         (ns)                      40% margin
+=====  =====  ==========  ===========  ===========  ===========  ===========  =================
+base   11:11              -1.616       -275.46      -0.117       285 / 29
+eco_1  11:13  1,531       -3.142       -32.66       -0.012       31 / 12      42, 2; 498, 62, 8
+eco_2  14:46  614         -1.685       -51.20       +0.029       14 / 2       13; 17, 3, 2
+eco_3  15:57  386
+=====  =====  ==========  ===========  ===========  ===========  ===========  =================
+
+Each round's repair ended at +0.100 to +0.105 ns setup and +0.050 to +0.051
+ns fast hold on its estimates, with no slew or capacitance pin. Round 1's
+route session took 3 h 26 min, about 2 h 25 min of it in the margin rounds
+(the 498 nets' reroute began at about 12:19 UTC and took 15 iterations,
+from 22,799 violations to 0; the 62 nets' took 12), and every detailed route
+in it ended with no violation. After round 1 three
+nets stayed inside the margin and one was over the kit's limit; round 2's
+first antenna round (13 nets) repaired it, and after round 2 none was over
+the limit and two were inside the margin. After each route the capture and
+shift modes read +0.306 ns (round 1) and +0.321 ns (round 2) of setup with
+the same hold as the functional mode.
+
+Round 3, the first sizing round, sized 51 drivers and buffered 62 on failing
+paths, swapped 7 weak buffers and sized or buffered 9 drivers near a limit,
+to +0.100 ns setup and +0.051 ns fast hold on its estimates; its route
+session started at 16:02 UTC.
+
 Open
 ----
 
-- No layout of the mended RTL has been through the ECO, the views or the
-  sign-off. The bench of run 32's checkout (commit 0127220) lacks the sweep,
-  so its checkout is brought to a later commit before the sign-off; the
-  commits after 0127220 change none of the flow's stage sources.
+- No layout of the mended RTL has been through the whole ECO, the views or
+  the sign-off. Run 32's ECO has finished rounds 1 and 2 (stamped); round 3
+  was routing when the working session ended, and round 4, the finishing
+  steps, the views, the sign-off and the own checks have not run. A third
+  ``make signoff NUM_CORES=12`` in the same checkout starts at round 3.
+- Run 32 is not one invocation at one commit: synthesis to route ran at
+  commit 0127220, whose bench lacks the sweep, and the ECO onwards at
+  3c92676. The commits between change none of the flow's stage sources, so
+  every stage kept by its content stamp is the stage that 3c92676 would
+  make; no run has shown that by building 3c92676 from empty.
 - The global route's overflow (408 edges against run 31's 117) and the base
   TNS (-275.46 ns against -95.54 ns) are not traced.
 - The sweep's before and after runs, and the runs at 17 columns, used a

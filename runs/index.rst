@@ -252,17 +252,24 @@ fill.
 |     |          | at the end of the     |        |         |         |          |     |           |                                  |
 |     |          | session               |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
-| 32  | 0127220  | mended loader: clean  | -1.616 | -275.46 | -0.227  | 408      | 0   | 0.940 mm2 | A BIST start against a packet's  |
-|     |          | checkout, 12 threads; |        |         |         |          |     | placed    | first beat, and check-targets at |
-|     |          | placed 50.9%, tree    |        |         |         |          |     |           | freeze                           |
+| 32  | 0127220, | mended loader: clean  | -1.616 | -275.46 | -0.227  | 408      | 0   | 0.940 mm2 | A BIST start against a packet's  |
+|     | then     | checkout, 12 threads; |        |         |         |          |     | placed    | first beat, and check-targets at |
+|     | 3c92676  | placed 50.9%, tree    |        |         |         |          |     |           | freeze                           |
 |     |          | database 52.0%;       |        |         |         |          |     |           |                                  |
 |     |          | routed with 0         |        |         |         |          |     |           |                                  |
 |     |          | violations in 3 h 23  |        |         |         |          |     |           |                                  |
 |     |          | min (antenna rounds   |        |         |         |          |     |           |                                  |
 |     |          | 539/34/1); ECO base   |        |         |         |          |     |           |                                  |
-|     |          | shown; stopped in ECO |        |         |         |          |     |           |                                  |
-|     |          | round 1 (first        |        |         |         |          |     |           |                                  |
-|     |          | antenna margin round) |        |         |         |          |     |           |                                  |
-|     |          | at the end of the     |        |         |         |          |     |           |                                  |
-|     |          | session               |        |         |         |          |     |           |                                  |
+|     |          | shown; first          |        |         |         |          |     |           |                                  |
+|     |          | invocation stopped in |        |         |         |          |     |           |                                  |
+|     |          | ECO round 1; the      |        |         |         |          |     |           |                                  |
+|     |          | second (checkout at   |        |         |         |          |     |           |                                  |
+|     |          | 3c92676, no flow      |        |         |         |          |     |           |                                  |
+|     |          | source changed)       |        |         |         |          |     |           |                                  |
+|     |          | finished rounds 1 (3  |        |         |         |          |     |           |                                  |
+|     |          | h 33 min) and 2 (1 h  |        |         |         |          |     |           |                                  |
+|     |          | 11 min) with every    |        |         |         |          |     |           |                                  |
+|     |          | route clean and was   |        |         |         |          |     |           |                                  |
+|     |          | in round 3 at the end |        |         |         |          |     |           |                                  |
+|     |          | of the session        |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

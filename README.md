@@ -40,8 +40,10 @@ data. The loader now counts a beat accepted in the current cycle as busy, and
 the bench's `bist` run offers a first beat at every clk offset from 0 to 6
 cycles after the request (runs/020). No layout of the mended RTL has been
 signed off yet. Its run (run 32, a clean checkout of commit 0127220, 12
-threads) routed with no violation and was stopped in its first ECO round at
-the end of the working session (runs/020).
+threads) routed with no violation. A second `make signoff` in the same
+checkout, brought to commit 3c92676 (no flow source changed), finished ECO
+rounds 1 and 2 with every route clean and was in round 3 of 4 at the end of
+the working session (runs/020).
 
 Release 1.1 is not made. The layouts made since release 1.0 carry the RTL
 before the mend. The nearest, run 30 (one more ECO sizing round on run 28's
@@ -198,9 +200,10 @@ signoff/pending under a key of its own:
   with them on run 28's final database) passes every design check of the
   whole sign-off run. Run 32 (commit 0127220, 12 threads) is the first run
   of the mended RTL. The whole run takes longer than one working session
-  (run 28: 2 h 58 min to the routed database and 5 h 31 min of ECO at 8
-  threads, then the views and the sign-off); a second `make signoff` in the
-  same checkout keeps every finished stage and ECO round and goes on.
+  (run 32 at 12 threads: 3 h 23 min to the routed database, then 3 h 33 min
+  for ECO round 1 and 1 h 11 min for round 2; run 28: 5 h 31 min of ECO at
+  8 threads; then the views and the sign-off); a second `make signoff` in
+  the same checkout keeps every finished stage and ECO round and goes on.
 - Placed utilisation reads 50.9% against 52% within a point (run 32,
   `check-targets:utilisation:placed` in signoff/pending); the tree database
   reads 52.0%.
