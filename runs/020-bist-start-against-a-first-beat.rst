@@ -206,6 +206,37 @@ paths, swapped 7 weak buffers and sized or buffered 9 drivers near a limit,
 to +0.100 ns setup and +0.051 ns fast hold on its estimates; its route
 session started at 16:02 UTC.
 
+Where the base TNS lies
+-----------------------
+
+``scripts/tns_by_unit.tcl`` (OpenSTA in OpenROAD, 2 threads) timed the ECO
+base session's database (``objects/.../eco_1/eco_base.odb``) with its slow
+extraction and ``constraints/func.sdc``, clocks propagated, and grouped the
+failing setup endpoints by the top-level instances of start and end. It
+reads -1.62 ns and TNS -286.81 ns over 532 endpoints (the ECO's own report:
+-1.616 ns and -275.46 ns; the script does not set the test pins free as the
+ECO's sessions do). The largest groups:
+
+==================================  =========  ==========  ===========
+Start -> end                        Endpoints  Worst (ns)  Sum (ns)
+==================================  =========  ==========  ===========
+u_mem_gain_h0 -> u_gain_unit        113        -1.616      -79.79
+u_block_matcher -> u_block_matcher  66         -1.386      -47.29
+u_gain_unit -> u_gain_unit          82         -1.031      -34.70
+u_block_matcher -> u_gain_unit      47         -1.315      -25.31
+u_mbist_ctrl -> the SRAMs           147        -1.052      -63.98
+u_output_packer -> u_output_packer  30         -1.413      -14.78
+==================================  =========  ==========  ===========
+
+The rest are 47 endpoints and -20.94 ns in ten smaller groups: reads of
+the gain and luma macros into the output packer and the sharpener, the
+sharpener's own paths, four paths from an SRAM's output to its own inputs,
+one from the block matcher to a luma macro, and two from the loader to the
+gain macro of half 1. No failing endpoint lies in ``u_mbist_ctrl``,
+where the mended ``idle`` term ends, so the mend itself is not among the
+paths that fail. Without the same figures for run 31 (its build is gone)
+this shows where the loss lies, not why it is larger than run 31's.
+
 Open
 ----
 
@@ -219,8 +250,9 @@ Open
   3c92676. The commits between change none of the flow's stage sources, so
   every stage kept by its content stamp is the stage that 3c92676 would
   make; no run has shown that by building 3c92676 from empty.
-- The global route's overflow (408 edges against run 31's 117) and the base
-  TNS (-275.46 ns against -95.54 ns) are not traced.
+- The global route's overflow (408 edges against run 31's 117) is not
+  traced, and the base TNS (-275.46 ns against -95.54 ns) only as far as
+  where it lies (above).
 - The sweep's before and after runs, and the runs at 17 columns, used a
   Verilator build of the bench outside sign-off; sign-off's bench ran on the
   mended RTL alone.

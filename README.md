@@ -97,7 +97,7 @@ timing across a hierarchy does not apply.
 | tb/ | self-checking testbench, SRAM models that can short read data bits, netlist benches |
 | constraints/ | one SDC per mode (func, capture, shift) |
 | flow/ | OpenROAD-flow-scripts configuration, hooks, floorplan generator, grid |
-| scripts/ | the project's own checks and the layout picture |
+| scripts/ | the project's own checks, the layout picture and a timing trace aid (`tns_by_unit.tcl`, failing endpoints grouped by unit) |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
 | runs/ | run table and records |
 
