@@ -204,7 +204,10 @@ the same hold as the functional mode.
 Round 3, the first sizing round, sized 51 drivers and buffered 62 on failing
 paths, swapped 7 weak buffers and sized or buffered 9 drivers near a limit,
 to +0.100 ns setup and +0.051 ns fast hold on its estimates; its route
-session started at 16:02 UTC.
+session started at 16:02 UTC (386 nets touched). At 16:57 UTC it had
+routed clean, repaired 4 nets at the kit's limit and 19 in its first margin
+round, and was rerouting its second margin round (2 nets) when the run was
+stopped at the end of the working session. Round 3 is not stamped.
 
 Where the base TNS lies
 -----------------------
