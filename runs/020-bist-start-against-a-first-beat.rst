@@ -112,6 +112,36 @@ the tree database meets the specification's 52%. The placed database does
 not (50.9%), so it stands in signoff/pending as an open item, and the outline
 fixed at RTL freeze is kept. The final database has not been checked yet.
 
+The open item was first keyed ``check-targets:utilisation:placed``, the form
+of a sign-off row, while the requirements keep an own script's miss under a
+key without a colon. The row is now keyed ``check-targets``, and its reason
+starts with the target and the stage (``utilisation, placed database: ...``),
+from which the script reads them. A row keyed ``check-targets:...``, a reason
+that names no target and stage, a target listed twice, and an open item on
+utilisation on a routed database fail the check. On run 32's databases
+(script of this change, signoff/pending with and without altered rows,
+``--freeze --stitched``):
+
+- ``3_place.odb`` with the pending list as committed: ``OPEN utilisation:
+  50.9% ...; listed as open (check-targets utilisation, placed database)``,
+  ``CHECK TARGETS OPEN``, exit 0.
+- The row removed: ``FAIL utilisation: 50.9% ...``, exit 1.
+- A row ``die aspect, placed database: ...`` added: ``FAIL die aspect: ...;
+  passes, but is listed as open``, exit 1.
+- A row ``no such, placed database: ...`` added: ``FAIL open item: names no
+  target (check-targets no such, placed database)``, exit 1.
+- A row whose reason names no target and stage: ``FAIL open item: names no
+  target and stage``, exit 1.
+- The row in the old form ``check-targets:utilisation:placed``: ``FAIL open
+  item: key check-targets:utilisation:placed is not check-targets``, exit 1.
+- ``4_cts.odb`` with the pending list as committed: ``CHECK TARGETS PASS``
+  (the placed row does not apply to the tree stage).
+- ``5_route.odb`` (the ECO's base) with a row ``utilisation, routed database:
+  ...`` added: ``FAIL utilisation: 52.6% ...; listed as open, but the final
+  database is held to the band with no open item``, exit 1; without it,
+  every target passes (utilisation 52.6%, 8 chains of 868, keep-out clear of
+  cells, pins and wires), ``CHECK TARGETS PASS``.
+
 Run 32
 ------
 

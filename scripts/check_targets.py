@@ -31,22 +31,26 @@ class Targets:
         self.seen = set()
 
     def result(self, name, passed, detail):
-        key = f"{name.replace(' ', '-')}:{self.stage}"
-        self.seen.add(key)
-        if passed and key in self.pending:
-            print(f"FAIL {name}: {detail}; passes, but is listed as open (check-targets:{key})")
+        listed = self.pending.get((name, self.stage))
+        self.seen.add(name)
+        if listed is not None and name == "utilisation" and self.stage == "routed":
+            print(f"FAIL {name}: {detail}; listed as open, but the final database is held to the band with no open item")
             self.failed += 1
-        elif not passed and key in self.pending:
-            print(f"OPEN {name}: {detail}; listed as open (check-targets:{key})")
+        elif passed and listed is not None:
+            print(f"FAIL {name}: {detail}; passes, but is listed as open ({listed})")
+            self.failed += 1
+        elif not passed and listed is not None:
+            print(f"OPEN {name}: {detail}; listed as open ({listed})")
             self.open += 1
         else:
             print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
             self.failed += not passed
 
-    def unknown_rows(self):
-        for key in sorted(self.pending):
-            if key.endswith(f":{self.stage}") and key not in self.seen:
-                self.result(f"open item check-targets:{key}", False, "names no target")
+    def unknown_rows(self, names):
+        for (name, stage), listed in sorted(self.pending.items()):
+            if name not in names or (stage == self.stage and name not in self.seen):
+                print(f"FAIL open item: names no target ({listed})")
+                self.failed += 1
 
     def check(self, name, function, *arguments):
         # A target that cannot be evaluated fails.
@@ -63,25 +67,40 @@ def parse_arguments():
     parser.add_argument("--config", required=True, help="flow/config.mk")
     parser.add_argument("--freeze", action="store_true", help="hold utilisation to its target")
     parser.add_argument("--stitched", action="store_true", help="require the scan chains")
-    parser.add_argument("--pending", help="open items (signoff/pending); rows check-targets:TARGET:STAGE")
+    parser.add_argument("--pending", help="open items (signoff/pending): rows 'check-targets TARGET, STAGE database: reason'")
     arguments = sys.argv[1:]
     if "--" in arguments:
         arguments = arguments[arguments.index("--") + 1:]
     return parser.parse_args(arguments)
 
 
+OPEN_ITEM = re.compile(r"(?P<target>[a-z][a-z -]*?), (?P<stage>placed|tree|routed) database: \S")
+
+
 def pending_rows(path):
-    rows = set()
+    # Open items are rows under the key check-targets whose reason starts
+    # with the target and the database's stage. An own row keyed with a colon
+    # has the form of a sign-off row and is refused, as is a reason that does
+    # not name a target and a stage.
+    rows = {}
     if path is None:
         return rows
     with open(path) as handle:
         for line in handle:
-            fields = line.split()
-            if fields and fields[0].startswith("check-targets:"):
-                key = fields[0][len("check-targets:"):]
-                if key.count(":") != 1 or len(fields) < 2:
-                    raise SystemExit(f"pending row without TARGET:STAGE and a reason: {line.strip()}")
-                rows.add(key)
+            fields = line.split(maxsplit=1)
+            if not fields or not fields[0].startswith("check-targets"):
+                continue
+            if fields[0] != "check-targets":
+                raise SystemExit(f"FAIL open item: key {fields[0]} is not check-targets\nCHECK TARGETS FAIL")
+            reason = fields[1].strip() if len(fields) > 1 else ""
+            match = OPEN_ITEM.match(reason)
+            if match is None:
+                raise SystemExit(f"FAIL open item: names no target and stage ({reason or 'no reason'})\n"
+                                 "CHECK TARGETS FAIL")
+            key = (match.group("target"), match.group("stage"))
+            if key in rows:
+                raise SystemExit(f"FAIL open item: {key[0]}, {key[1]} database listed twice\nCHECK TARGETS FAIL")
+            rows[key] = f"check-targets {key[0]}, {key[1]} database"
     return rows
 
 
@@ -507,17 +526,21 @@ def main():
     design = Design(arguments.odb)
     targets = Targets(stage_of(design.block), rows)
     print(f"database {arguments.odb}, {targets.stage}")
-    targets.check("utilisation", utilisation, design, arguments.freeze)
-    targets.check("die aspect", aspect, design)
-    targets.check("keep-out clear", keepout_clear, design)
-    targets.check("keep-out blocked", keepout_blocked, design)
-    targets.check("pin edges", pin_edges, design)
-    targets.check("macro rows", macro_rows, design)
-    targets.check("routing layers", routing_layers, design, arguments.config)
-    targets.check("supply taps", supply_taps, design)
-    targets.check("scan flops", scan_flops, design)
-    targets.check("scan chains", scan_chains, design, arguments.stitched)
-    targets.unknown_rows()
+    checks = [
+        ("utilisation", utilisation, design, arguments.freeze),
+        ("die aspect", aspect, design),
+        ("keep-out clear", keepout_clear, design),
+        ("keep-out blocked", keepout_blocked, design),
+        ("pin edges", pin_edges, design),
+        ("macro rows", macro_rows, design),
+        ("routing layers", routing_layers, design, arguments.config),
+        ("supply taps", supply_taps, design),
+        ("scan flops", scan_flops, design),
+        ("scan chains", scan_chains, design, arguments.stitched),
+    ]
+    for name, function, *inputs in checks:
+        targets.check(name, function, *inputs)
+    targets.unknown_rows([name for name, *_ in checks])
     verdict = "FAIL" if targets.failed else "OPEN" if targets.open else "PASS"
     print(f"CHECK TARGETS {verdict}")
     sys.exit(1 if targets.failed else 0)

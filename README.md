@@ -117,7 +117,7 @@ scipy`), for its sparse solve of the rails as drawn.
 | `make bench` | sign-off's design and bench checks on the RTL |
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-targets` | the floorplan and scan targets, utilisation held and chains required, on the placed database (`TARGET_DB=` for another; `make signoff` gives the final one); a failing target with a row in signoff/pending reads OPEN |
+| `make check-targets` | the floorplan and scan targets, utilisation held and chains required, on the placed database (`TARGET_DB=` for another; `make signoff` gives the final one); a failing target listed in signoff/pending reads OPEN (row `check-targets`, reason starting `TARGET, STAGE database:`); a listed target that passes, a row naming no target, or an open item on the final database's utilisation fails |
 | `make gds` | the flow to the routed database, the ECO stage and GDS |
 | `make views`, `make views-check` | the hand-off views from the ECO database, and their read-back test |
 | `make scan-shift`, `make bist-netlist`, `make reset-xcheck` | netlist simulations (`NETLIST=`) |
@@ -205,7 +205,7 @@ signoff/pending under a key of its own:
   8 threads; then the views and the sign-off); a second `make signoff` in
   the same checkout keeps every finished stage and ECO round and goes on.
 - Placed utilisation reads 50.9% against 52% within a point (run 32,
-  `check-targets:utilisation:placed` in signoff/pending); the tree database
+  `check-targets` row in signoff/pending); the tree database
   reads 52.0%.
 - The release run's checkout was moved twice between its steps (see Release
   1.0), and the ECO trials that chose the four rounds ran by hand at 4 to 6
