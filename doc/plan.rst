@@ -559,15 +559,15 @@ exception on it.
 
 Each reset resets its own domain alone.
 
-+-----------------+----------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------+
-| Reset alone     | Effect                                                                                                                                                                                                                                                                                                                                                                                                                                                               |
-+=================+======================================================================================================================================================================================================================================================================================================================================================================================================================================================================+
-| ``rst_n``       | Loader, halves, engine, FIFO, BIST and status are cleared. Tiles in the halves are lost and an output packet in progress is cut without ``tlast``. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset and until the core has its set again. The rest of an input packet cut by the reset arrives as a short packet and is dropped with the error bit. The next output packet starts with its start flag and tag, so the write DMA realigns by the tag. |
-+-----------------+----------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------+
-| ``ring_rst_n``  | Staged set, committed copy and ring status return to defaults. The ring node forwards nothing (``ring_out_valid`` low) during the reset. No transfer is sent, so the core and its tiles are untouched.                                                                                                                                                                                                                                                               |
-+-----------------+----------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------+
-| ``jtag_trst_n`` | The TAP goes to Test-Logic-Reset, IDCODE is selected and the BIST request falls. A BIST that is running finishes, and its ``done`` falls with the request.                                                                                                                                                                                                                                                                                                           |
-+-----------------+----------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------+
++-----------------+---------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------+
+| Reset alone     | Effect                                                                                                                                                                                                                                                                                                                                                                                                                                                                          |
++=================+=================================================================================================================================================================================================================================================================================================================================================================================================================================================================================+
+| ``rst_n``       | Loader, halves, engine, FIFO, BIST and the core's status are cleared. Tiles in the halves are lost and an output packet in progress is cut without ``tlast``. ``s_axis_tready`` and ``m_axis_tvalid`` are low during the reset and until the core has its set again. The rest of an input packet cut by the reset arrives as a short packet and is dropped with the error bit. The next output packet starts with its start flag and tag, so the write DMA realigns by the tag. |
++-----------------+---------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------+
+| ``ring_rst_n``  | Staged set, committed copy and ring status return to defaults. The ring node forwards nothing (``ring_out_valid`` low) during the reset. No transfer is sent, so the core and its tiles are untouched.                                                                                                                                                                                                                                                                          |
++-----------------+---------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------+
+| ``jtag_trst_n`` | The TAP goes to Test-Logic-Reset, IDCODE is selected and the BIST request falls. A BIST that is running finishes, and its ``done`` falls with the request.                                                                                                                                                                                                                                                                                                                      |
++-----------------+---------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------+
 
 Modes are ``func`` (traffic and memory BIST at speed), ``capture`` and ``shift``
 (scan at 25 MHz). In capture and shift the tester drives ``clk`` and
