@@ -207,7 +207,7 @@ already taken effect. Out of reset, ``ring_out_first`` is forwarded even while
 +--------+-------------+---------------------+--------------------------------------------------------------------------------------------+-------------+
 | 0x04   | ``CORING``  | read, write, staged | 14:0 ``CORE_THR``                                                                          | 0x0000_0040 |
 +--------+-------------+---------------------+--------------------------------------------------------------------------------------------+-------------+
-| 0x10   | ``STATUS``  | read                | - 0 packet error, sticky until a core reset                                                | 0           |
+| 0x10   | ``STATUS``  | read                | - 0 packet error, sticky in the core until a core reset                                    | 0           |
 |        |             |                     | - 1 set applied, high while the core holds an applied set. The core clears it at a core    |             |
 |        |             |                     |   reset and sets it when the set has arrived.                                              |             |
 |        |             |                     | - 2 tile in progress, high from a tile's start in the engine until its last beat has       |             |
