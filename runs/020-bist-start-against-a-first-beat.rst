@@ -216,7 +216,8 @@ Round  Start  Nets        Setup WNS    Setup TNS    Hold WNS     Slew / cap   An
 base   11:11              -1.616       -275.46      -0.117       285 / 29
 eco_1  11:13  1,531       -3.142       -32.66       -0.012       31 / 12      42, 2; 498, 62, 8
 eco_2  14:46  614         -1.685       -51.20       +0.029       14 / 2       13; 17, 3, 2
-eco_3  15:57  386
+eco_3  17:27  386         -0.210       -0.21        +0.045       0 / 0        4; 19, 2, 1
+eco    18:44  40          +0.027       0            +0.049       0 / 0        1; none
 =====  =====  ==========  ===========  ===========  ===========  ===========  =================
 
 Each round's repair ended at +0.100 to +0.105 ns setup and +0.050 to +0.051
@@ -237,7 +238,136 @@ to +0.100 ns setup and +0.051 ns fast hold on its estimates; its route
 session started at 16:02 UTC (386 nets touched). At 16:57 UTC it had
 routed clean, repaired 4 nets at the kit's limit and 19 in its first margin
 round, and was rerouting its second margin round (2 nets) when the run was
-stopped at the end of the working session. Round 3 is not stamped.
+stopped at the end of the working session. Round 3 was not stamped.
+
+The ECO, third invocation
+-------------------------
+
+The checkout was brought to commit 7f5c6a5 with ``git pull --ff-only`` while
+the run below was in round 3 (the commits change ``scripts/check_targets.py``,
+signoff/pending and documents, no flow stage source), and ``make signoff
+NUM_CORES=12`` ran from 17:27:11 UTC. It kept rounds 1 and 2 by their stamps
+and redid round 3 from its start; round 3's sessions gave the same figures
+as in the second invocation to the picosecond (the table above gives its
+start in this invocation).
+
+- Round 3's route session (17:34 to 18:42 UTC) routed the 386 nets clean,
+  repaired 4 nets at the kit's antenna limit (11 diodes) and 19, 2 and 1 nets
+  in three margin rounds (31, 2 and 1 diodes), leaving none inside the
+  margin. After its route: -0.210 ns, one failing endpoint
+  (``u_gain_unit.prior_motion[0][7]$_DFF_P_/D``), fast hold +0.045 ns, no
+  slew or capacitance pin; capture and shift +0.323 ns.
+- Round 4 (18:44 to 19:16 UTC) repaired by sizing to +0.106 ns on its
+  estimates (16 new or resized cells, 40 nets touched). Its route found 1 net
+  at the kit's limit (2 diodes) and none inside the margin. After its
+  route: +0.027 ns setup, hold +0.150 ns (slow) and +0.049 ns (fast), no
+  slew or capacitance pin.
+- Finishing steps 19:16 to 19:23 UTC, views to 19:26 UTC.
+
+The ECO took 4 h 44 min in the second invocation (rounds 1 and 2) and
+1 h 49 min in the third (rounds 3 and 4). At 12 threads, run 32 took 3 h 23
+min to the routed database and 6 h 33 min of ECO rounds, with round 3's
+first 55 min of routing done twice.
+
+Sign-off of run 32
+------------------
+
+The whole sign-off (``signoff run signoff/boonville_shp.toml -j 12 --record
+--out build/signoff/whole``, 19:26 to 20:22 UTC, DRC 3,350 s of it) on the
+ECO variant's final database:
+
+``SIGNOFF PASS boonville_shp: 29 passed; not applicable: lock, frozen,
+rebuilt, levels, record``
+
+(lock is not applicable because the checkout is not beside the shared lock
+folder; ``signoff lock`` in the working checkout reads LOCK PASS.) Its
+figures are in runs/signoff.csv, written by that run:
+
+==============================  ==============================================
+Figure                          Run 32
+==============================  ==============================================
+Setup, func, slow               +0.027 ns (typical +1.331, fast +1.992)
+Setup, capture and shift, slow  +0.321 ns
+Hold, fast, every mode          +0.049 ns (slow: +0.150 func, +0.114 test)
+Clock slew, typical             112.37 ps against 150 ps
+Port skew, clk, slow            0.317 ns against 0.5 ns
+Power, workload, typical        116.31 mW (clock 32.47 mW, macros 24.99 mW)
+IR drop (sign-off)              VDD 1.315%, VSS 1.197% against 1.6%
+Cells, cell area                68,197 placed, 1.0337 mm2; 42,490 without
+                                buffers and ties; 90,220 synthesised
+Router violations, DRC          0, 0
+==============================  ==============================================
+
+The own checks ran beside it, one after the other, on the same database
+(commit 7f5c6a5's scripts):
+
+- check-targets FAIL: ``FAIL utilisation: 53.1% (cells 1.034 mm2, macros
+  1.316 mm2, core less keep-out 4.429 mm2), target 52% within a point``;
+  every other target passes, among them ``keep-out clear: ... holds no cell,
+  pin or wire`` and ``8 chains, lengths [868, ...]``. See below.
+- scan-shift, reset-xcheck, bist-netlist, views-check PASS; the views' STA
+  reads clk setup +0.027 ns and hold +0.150 ns in func at the slow corner.
+- antenna-strict PASS on the final GDS (``ANTENNA PASS``).
+- clock-check FAIL: skew 999 ps against 300 ps, insertion 3.393 ns against
+  2.5 ns, 3,475 trunk segments narrower than twice the minimum width (stock
+  tree).
+- grid-check, after the run, with its power table (116.31 mW x 1.25): GRID
+  CHECK PASS; drop 1.732% VDD and 1.597% VSS with the rails as drawn
+  (1.642% and 1.500% in the solver's model); Metal1 63.8% of the derated
+  limit as drawn (157.0% in the solver's model), Metal5 49.8%, TopMetal1
+  23.3%, every via under 31%.
+
+``make signoff`` exited 2, since check-targets and clock-check failed.
+
+``signoff run signoff/boonville_shp.toml -j 12 --release --out
+build/signoff/release`` in the same checkout, 20:23 to 20:52 UTC:
+``SIGNOFF PASS boonville_shp: 30 passed; not applicable: lock, frozen,
+rebuilt, levels``. Its record check compared 16 figures with
+runs/signoff.csv within 2%, and its faults check caught all four entries:
+``set_valid_no_reset`` (``FAIL s_axis_tready unknown``), ``keepout_cell``
+(``FAIL keep-out clear``, on the base variant's ``3_place.odb``, whose
+clean copy reads OPEN with the committed pending list), ``scan_chain_broken``
+(``SCAN SHIFT FAIL: 1 of 8 chains``) and ``sram_din_tied`` (``FAIL fail
+bits [8], expected []``), the last two on the ECO variant's ``6_final.v``.
+
+Utilisation of the final database
+---------------------------------
+
+The final database holds 1.0337 mm2 of cells (fill and decap aside), and
+its utilisation is 53.05% (printed 53.1%), against the band of 51% to 53% to which
+``make signoff`` holds the final database with no open item. The tree
+database read 52.0% and the ECO's base (the routed database) 52.6%. The
+cell area by master, from the ECO's base to the final database (an odb
+script over both databases):
+
+==========================  ===========  ===========  ===========
+Cells                       Base         Final        Area added
+==========================  ===========  ===========  ===========
+sg13g2_antennanp            3,890        5,312        0.0077 mm2
+sg13g2_dlygate4sd3_1        343          612          0.0044 mm2
+sg13g2_buf_4                1,351        1,716        0.0053 mm2
+sg13g2_buf_8                4,077        4,185        0.0025 mm2
+sg13g2_sdfrbpq_2            65           119          0.0036 mm2
+all cells                   66,027       68,197       0.0216 mm2
+==========================  ===========  ===========  ===========
+
+(the sized flops come from ``sg13g2_sdfrbpq_1``, 54 fewer, so the net
+change there is smaller.) The diodes of the ECO's antenna rounds and the
+hold delay cells are over half of the ECO's area. The database also holds
+8,118 ``sg13g2_tiehi`` cells (0.0589 mm2, 1.3 points), one for each tied
+pin, as does the ECO's base.
+
+A trial on the final round's routed database (``scripts/area_recovery_trial.tcl``:
+OpenROAD's ``repair_timing -recover_power`` with a 0.15 ns setup margin in
+an ECO-style session on its slow and fast extraction, 2 threads, no route;
+not part of the flow) freed 161 um2 at 10% of the paths and 294
+um2 at 30%, with setup unchanged at +0.027 ns (2 and 8 pins within 10% of a
+slew limit), and 10,326 um2 (0.23 points, to 52.82%) at 100%, where setup fell to -0.082 ns and 391 pins came within
+10% of a slew limit. Meeting the band needs at least 2,300 um2 less cell
+area (53.0%), so a recovery stage would have to pick its cells with the
+ECO's slew margin in view, then route and sign off again. Not done. (The
+100% session then stopped on a line of the trial's first version that read
+a variable of another session; its figures above were printed before it.)
 
 Where the base TNS lies
 -----------------------
@@ -273,16 +403,18 @@ this shows where the loss lies, not why it is larger than run 31's.
 Open
 ----
 
-- No layout of the mended RTL has been through the whole ECO, the views or
-  the sign-off. Run 32's ECO has finished rounds 1 and 2 (stamped); round 3
-  was routing when the working session ended, and round 4, the finishing
-  steps, the views, the sign-off and the own checks have not run. A third
-  ``make signoff NUM_CORES=12`` in the same checkout starts at round 3.
+- The final database's utilisation, 53.05% against the band's 53%
+  (above); check-targets fails on it, and no open item may stand for it.
+- The clock check (999 ps, 3.393 ns, 3,475 narrow trunk segments; stock
+  tree), as for every run since release 1.0.
 - Run 32 is not one invocation at one commit: synthesis to route ran at
-  commit 0127220, whose bench lacks the sweep, and the ECO onwards at
-  3c92676. The commits between change none of the flow's stage sources, so
-  every stage kept by its content stamp is the stage that 3c92676 would
-  make; no run has shown that by building 3c92676 from empty.
+  commit 0127220, whose bench lacks the sweep, the ECO's rounds 1 and 2 at
+  3c92676, and round 3 onwards, the views and the sign-off at 7f5c6a5. The
+  commits between change none of the flow's stage sources, so every stage
+  kept by its content stamp is the stage that 7f5c6a5 would make; no run has
+  shown that by building it from empty. It is therefore not release 1.1 as
+  the README defines it (one ``make signoff`` at one commit from a clean
+  checkout).
 - The global route's overflow (408 edges against run 31's 117) is not
   traced, and the base TNS (-275.46 ns against -95.54 ns) only as far as
   where it lies (above).

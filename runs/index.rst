@@ -252,24 +252,24 @@ fill.
 |     |          | at the end of the     |        |         |         |          |     |           |                                  |
 |     |          | session               |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
-| 32  | 0127220, | mended loader: clean  | -1.616 | -275.46 | -0.227  | 408      | 0   | 0.940 mm2 | A BIST start against a packet's  |
-|     | then     | checkout, 12 threads; |        |         |         |          |     | placed    | first beat, and check-targets at |
-|     | 3c92676  | placed 50.9%, tree    |        |         |         |          |     |           | freeze                           |
-|     |          | database 52.0%;       |        |         |         |          |     |           |                                  |
+| 32  | 0127220, | mended loader: clean  | +0.027 | 0       | +0.049  | 408      | 0   | 1.0337    | A BIST start against a packet's  |
+|     | 3c92676, | checkout, 12 threads, |        |         |         |          |     | mm2 final | first beat, and check-targets at |
+|     | 7f5c6a5  | three invocations of  |        |         |         |          |     |           | freeze                           |
+|     |          | make signoff; placed  |        |         |         |          |     |           |                                  |
+|     |          | 50.9%, tree 52.0%;    |        |         |         |          |     |           |                                  |
 |     |          | routed with 0         |        |         |         |          |     |           |                                  |
 |     |          | violations in 3 h 23  |        |         |         |          |     |           |                                  |
-|     |          | min (antenna rounds   |        |         |         |          |     |           |                                  |
-|     |          | 539/34/1); ECO base   |        |         |         |          |     |           |                                  |
-|     |          | shown; first          |        |         |         |          |     |           |                                  |
-|     |          | invocation stopped in |        |         |         |          |     |           |                                  |
-|     |          | ECO round 1; the      |        |         |         |          |     |           |                                  |
-|     |          | second (checkout at   |        |         |         |          |     |           |                                  |
-|     |          | 3c92676, no flow      |        |         |         |          |     |           |                                  |
-|     |          | source changed)       |        |         |         |          |     |           |                                  |
-|     |          | finished rounds 1 (3  |        |         |         |          |     |           |                                  |
-|     |          | h 33 min) and 2 (1 h  |        |         |         |          |     |           |                                  |
-|     |          | 11 min) with every    |        |         |         |          |     |           |                                  |
-|     |          | route clean and was   |        |         |         |          |     |           |                                  |
-|     |          | in round 3 at the end |        |         |         |          |     |           |                                  |
-|     |          | of the session        |        |         |         |          |     |           |                                  |
+|     |          | min; ECO in four      |        |         |         |          |     |           |                                  |
+|     |          | rounds (6 h 33 min),  |        |         |         |          |     |           |                                  |
+|     |          | every route clean;    |        |         |         |          |     |           |                                  |
+|     |          | whole sign-off        |        |         |         |          |     |           |                                  |
+|     |          | SIGNOFF PASS (29      |        |         |         |          |     |           |                                  |
+|     |          | checks, recorded),    |        |         |         |          |     |           |                                  |
+|     |          | --release SIGNOFF     |        |         |         |          |     |           |                                  |
+|     |          | PASS (30); own checks |        |         |         |          |     |           |                                  |
+|     |          | pass but check-       |        |         |         |          |     |           |                                  |
+|     |          | targets (final        |        |         |         |          |     |           |                                  |
+|     |          | utilisation 53.05%)   |        |         |         |          |     |           |                                  |
+|     |          | and the clock check   |        |         |         |          |     |           |                                  |
+|     |          | (999 ps, 3.393 ns)    |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

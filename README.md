@@ -11,77 +11,75 @@ tested through an IEEE 1149.1 TAP, memory BIST and full scan.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run 28's final database (the release 1.1 attempt below): macros by instance,
-standard cells as a density shade, the TopMetal1 supply grid (the Metal5 bars
-are not drawn), the pin edges by interface and the keep-out at the
-south-west corner. It is drawn by scripts/layout_picture.py from the ECO
-variant's final DEF.
+The picture is run 32's final database (the layout of the current RTL, below):
+macros by instance, standard cells as a density shade, the TopMetal1 supply
+grid (the Metal5 bars are not drawn), the pin edges by interface and the
+keep-out at the south-west corner. It is drawn by scripts/layout_picture.py
+from the ECO variant's final DEF.
 
 **Not signed off.** The specification signs the block off when sign-off
-gives SIGNOFF PASS and the project's own checks pass. On release 1.0
-(below) sign-off gives SIGNOFF PASS with 30 checks passing, but three own
-checks fail: the clock tree's skew, insertion and trunk widths
-(`make clock-check`), electromigration on the Metal1 rails
-(`make grid-check`) and the strict antenna deck (`make antenna-strict`).
-The release run built the block from a clean checkout with an empty build
-folder: synthesis, placement, tree and route with no router violation
-(96 min), the ECO stage in four rounds, each routed incrementally with no
-router violation and no antenna net (97 min), the hand-off views, and the
-whole `signoff run -j 8 --record --out build/signoff/whole` (figures in
-runs/signoff.csv and runs/014). Setup closes with +0.101 ns at the slow
-corner and hold with +0.031 ns at the fast corner in every mode; DRC (kit
-deck, no waiver), LVS, antennas and drop pass. The work since release 1.0
-is under "Since release 1.0" below.
+gives SIGNOFF PASS and the project's own checks pass. On the layout of the
+current RTL (run 32 in the run table, runs/020) sign-off gives SIGNOFF PASS
+with 29 checks passing, but two own checks fail: the final database's
+utilisation is 53.05% against 52% within a point (`make check-targets`), and
+the clock tree's skew, insertion and trunk widths miss the plan's figures
+(`make clock-check`). Run 32 built the block from a clean checkout with an
+empty build folder at 12 threads: synthesis, placement, tree and route with
+no router violation (3 h 23 min), the ECO stage in four rounds, each routed
+incrementally with no router violation and no antenna net left (6 h 33 min
+in all), the hand-off views, and the whole `signoff run -j 12 --record --out
+build/signoff/whole` (figures in runs/signoff.csv). Setup closes with +0.027
+ns at the slow corner and hold with +0.049 ns at the fast corner in every
+mode; DRC (kit deck, no waiver), LVS, antennas, drop, the strict antenna deck
+and electromigration pass. `signoff run --release` on the same checkout
+afterwards gives SIGNOFF PASS with 30 checks (28 min): the record check
+finds the figures within 2% of runs/signoff.csv, and the four fault entries
+are caught, the three layout ones on run 32's placed database and final
+netlist.
 
-Release 1.0's RTL can start a BIST under an input packet: a packet whose
-first beat is offered in the BIST's first pending cycle is taken while the
-BIST runs, and its tile comes out with the BIST's background in place of its
-data. The loader now counts a beat accepted in the current cycle as busy, and
-the bench's `bist` run offers a first beat at every clk offset from 0 to 6
-cycles after the request (runs/020). No layout of the mended RTL has been
-signed off yet. Its run (run 32, a clean checkout of commit 0127220, 12
-threads) routed with no violation. A second `make signoff` in the same
-checkout, brought to commit 3c92676 (no flow source changed), finished ECO
-rounds 1 and 2 with every route clean and was in round 3 of 4 at the end of
-the working session (runs/020).
+Run 32 ran as three invocations of `make signoff` in one checkout, at
+commits 0127220 (to the routed database), 3c92676 (ECO rounds 1 and 2) and
+7f5c6a5 (the rest); no flow stage source changed between them. It is
+therefore not release 1.1, which is one `make signoff` at one commit from a
+clean checkout (Open items).
 
-Release 1.1 is not made. The layouts made since release 1.0 carry the RTL
-before the mend. The nearest, run 30 (one more ECO sizing round on run 28's
-final database, runs/019), passes every design check of the whole sign-off
-run (setup +0.066 ns, hold +0.041 ns) and fails `record` (unrecorded); its
-own checks pass but the clock check (977 ps, 3.318 ns, 2,792 narrow trunk
-segments). Run 30 is a trial on a database that no single run at one commit
-made, and its check-targets ran on the placed database only.
+Release 1.0 (below) is the last release. Its RTL can start a BIST under an
+input packet: a packet whose first beat is offered in the BIST's first
+pending cycle is taken while the BIST runs, and its tile comes out with the
+BIST's background in place of its data. The loader now counts a beat
+accepted in the current cycle as busy, and the bench's `bist` run offers a
+first beat at every clk offset from 0 to 6 cycles after the request
+(runs/020).
 
 ## Targets
 
-Figures are from the release run (run 22 in the run table: run 21's flow from a clean checkout, the ECO in four rounds, the whole sign-off recorded in runs/signoff.csv) unless the run column says otherwise.
+Figures are from run 32 in the run table (the layout of the current RTL: a clean checkout, the ECO in four rounds, the whole sign-off recorded in runs/signoff.csv) unless the run column says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.259 ns; sign-off after the ECO: setup +0.101 ns in func and +0.115 ns in capture and shift at the slow corner (before the ECO: -2.80 ns, the ECO's own extraction) | 22 |
-| Hold | no violation after repair | sign-off after the ECO: +0.031 ns at the fast corner, +0.178 ns at the slow corner, in every mode | 22 |
-| Throughput | 2,048 cycles a tile | 2,048 (`FIGURE tile_cycles` of `test=workload`) | bench |
-| Function | bench passes, 90% coverage, mutant bars | release 1.0: sign-off's bench, coverage and mutants pass; both mutant survivors proven equivalent by `make mutant-proofs` (sby, 6 min; survivor 90 in func mode only). The `bist` run's first-beat sweep, added since, fails on release 1.0's RTL; on the mended RTL `make bench` (17 of 17 items), `make coverage` and `make mutants` pass, with the same two survivors (runs/020) | 22, bench |
-| Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv and gatesim pass on the final netlist | 22 |
-| Size | about 32,000 cells | 50,535 placed cells without buffers, 90,034 synthesised cells with ABC's buffers | 22 |
-| Outline | twice as wide as tall, 52% utilisation | core 2,993 x 1,501 um, die 3,243 x 1,622 um, derived at RTL freeze; 50.9% placed (open in signoff/pending), 52.0% after the tree (`make check-targets`); the final database is held to the same band by `make signoff`, not yet run on the mended RTL | 32 |
-| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire on the placed and tree databases; blockage on every layer (`make check-targets`); the wire branch was read on run 17's and 18's routed databases (verification plan) | 32 |
-| Pin edges | stream in west, out east, ring and TAP north | as specified on the placed and tree databases (`make check-targets`, run 32); the LEF view of release 1.0 by `make views-check` (run 22) | 32, 22 |
-| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 | 22 |
-| Scan | 8 balanced chains, full scan | 8 chains of 868 flops on the placed and tree databases (`make check-targets`, run 32); shift through every chain passed on release 1.0's final netlist (`make scan-shift`, run 22) | 32, 22 |
-| Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 22 |
-| Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 22 |
-| Clock slew | sign-off's clock checks | pass; 142.7 ps at the typical corner against 150 ps | 22 |
-| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not met: `make clock-check`, with the clocks timed on the extracted wires, reads 1,116 ps and 3.312 ns at the slow corner (the check read 298 ps and 1.697 ns on run 21e before it was corrected: it had timed pin loads alone). Timing closes with this tree; the plan keeps the figures as an aim (runs/014). The designed tree top (`CLOCK_TOP=1`, in trial), routed and extracted before any ECO: 555 ps (fail) and 2.442 ns (pass); after one ECO round with the local trees balanced on the extracted wires: 856 ps and 2.353 ns (run 24e, worse; runs/017) | 22, 24, 24e |
-| Clock trunks | twice minimum width to the last level (DR-10) | not met: 2,974 trunk segments at minimum width; the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations; the designed tree top with the rule kept through routing (run 24, in trial) leaves 58 narrow Metal2 segments of 5,932, none from the pin to level 3 | 22, 24 |
-| Routing | no violation | base route with no violation at the router's own iteration limit; all four ECO routes with no violation and no antenna net; sign-off's routing, antenna, LVS and DRC (kit deck, no waiver) pass | 22 |
-| Antennas (strict deck) | below the kit's ratio limit | sign-off's antenna check and the router's pass; the stricter copy of the kit's deck (`make antenna-strict`) on the release GDS found 7 gate polygons in three cells at cumulative ratios of 200.03 to 200.80 against 200, as on run 21e's (fail). The ECO now repairs with the metal layers' cumulative limit lowered by 40%; run 23's last ECO round routed again that way passes the deck (run 23a), a whole run with it has not been made | 22, 23a |
-| Global routing | no overflow | 102 overflowing edges, by the keep-out's north-east corner and between the chroma pairs; the detailed router routed round them | 22 |
-| Power | about 76 mW expected (plan) | 114.15 mW on the workload, typical corner, extracted (sign-off's power table; the plan is corrected) | 22 |
-| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.28%, VSS 1.19% against 1.6% at the workload; `make grid-check` at 1.25 x 114.15 mW: 1.600% VDD, 1.492% VSS | 22 |
-| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | release 1.0: Metal1 rails at 138.9% of the derated limit in the solver's model (fail). Run 23, grid additions at the floorplan, routed database after its third ECO round, rails as drawn (`make grid-check`, 1.25 x 114.15 mW): Metal1 72.3% (112.1% in the solver's model), Metal5 50.2%, every other layer and via under 32%; pass, not yet on the final database | 22, 23 |
-| BIST power (DR-8) | below the workload's | 113.20 mW in half 0's March window on run 23's final netlist (`make bist-netlist` with `--activity`, `grid_check.py power`) against release 1.0's workload of 114.15 mW: ratio 0.992, `grid_check.py compare` PASS (run 17: 112.2 mW); the grid check is sized on the larger | 23 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.184 ns; sign-off after the ECO: setup +0.027 ns in func and +0.321 ns in capture and shift at the slow corner (before the ECO: -1.616 ns, the ECO's own extraction) | 32 |
+| Hold | no violation after repair | sign-off after the ECO: +0.049 ns at the fast corner in every mode; +0.150 ns (func) and +0.114 ns (capture, shift) at the slow corner | 32 |
+| Throughput | 2,048 cycles a tile | 2,048 (`FIGURE tile_cycles` of `test=workload`) | 32 |
+| Function | bench passes, 90% coverage, mutant bars | sign-off's bench (17 of 17 items, with the `bist` run's first-beat sweep), coverage and mutants pass on the mended RTL; the two surviving mutants are proven equivalent by `make mutant-proofs` (sby, in CI; survivor 90 in func mode only). The sweep fails on release 1.0's RTL (runs/020) | 32, CI |
+| Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv and gatesim pass on the final netlist | 32 |
+| Size | about 32,000 cells | 42,490 cells without buffers and ties (sign-off's size check), 90,220 synthesised cells with ABC's buffers, 68,197 cells in the final database | 32 |
+| Outline | twice as wide as tall, 52% utilisation | core 2,993 x 1,501 um, die 3,243 x 1,622 um, derived at RTL freeze; 50.9% placed (open in signoff/pending), 52.0% after the tree, 53.05% on the final database (fail: 0.05 points over the band; `make check-targets`) | 32 |
+| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire on the placed, tree and final databases; blockage on every layer (`make check-targets`) | 32 |
+| Pin edges | stream in west, out east, ring and TAP north | as specified on the placed, tree and final databases (`make check-targets`) and in the LEF view (`make views-check`) | 32 |
+| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 (sign-off's routing: no net above TopMetal1) | 32 |
+| Scan | 8 balanced chains, full scan | 8 chains of 868 flops on the placed, tree and final databases (`make check-targets`); shift through every chain passed on the final netlist (`make scan-shift`) | 32 |
+| Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 32 |
+| Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 32 |
+| Clock slew | sign-off's clock checks | pass; 112.37 ps at the typical corner against 150 ps | 32 |
+| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not met: `make clock-check`, with the clocks timed on the extracted wires, reads 999 ps and 3.393 ns at the slow corner (release 1.0: 1,116 ps and 3.312 ns). Timing closes with this tree; the plan keeps the figures as an aim (runs/014). The designed tree top (`CLOCK_TOP=1`, in trial), routed and extracted before any ECO: 555 ps (fail) and 2.442 ns (pass); after one ECO round with the local trees balanced on the extracted wires: 856 ps and 2.353 ns (run 24e, worse; runs/017) | 32, 24, 24e |
+| Clock trunks | twice minimum width to the last level (DR-10) | not met: 3,475 trunk segments at minimum width (release 1.0: 2,974); the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations; the designed tree top with the rule kept through routing (run 24, in trial) leaves 58 narrow Metal2 segments of 5,932, none from the pin to level 3 | 32, 24 |
+| Routing | no violation | base route with no violation; all four ECO routes with no violation and no antenna net left; sign-off's routing, antenna, LVS and DRC (kit deck, no waiver) pass | 32 |
+| Antennas (strict deck) | below the kit's ratio limit | sign-off's antenna check and the router's pass; the stricter copy of the kit's deck (`make antenna-strict`) passes on the final GDS, with the ECO's repair at the metal layers' cumulative limit lowered by 40%. On release 1.0's GDS it found 7 gate polygons in three cells at cumulative ratios of 200.03 to 200.80 against 200 | 32, 22 |
+| Global routing | no overflow | 408 overflowing edges, between the chroma pairs and east of them and by the keep-out's north-east corner; the detailed router routed round them (run 31: 117; the increase is not traced) | 32 |
+| Power | about 76 mW expected (plan) | 116.31 mW on the workload, typical corner, extracted (sign-off's power table; the plan is corrected) | 32 |
+| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.315%, VSS 1.197% against 1.6% at the workload; `make grid-check` at 1.25 x 116.31 mW with the rails as drawn: 1.732% VDD, 1.597% VSS | 32 |
+| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | `make grid-check` at 1.25 x 116.31 mW, rails as drawn: Metal1 63.8% of the derated limit (157.0% in the solver's model, which ties each cell's supply pin nodes together), Metal5 49.8%, TopMetal1 23.3%, every via under 31%; pass. Release 1.0: Metal1 rails at 138.9% in the solver's model (fail) | 32, 22 |
+| BIST power (DR-8) | below the workload's | 113.20 mW in half 0's March window on run 23's final netlist (`make bist-netlist` with `--activity`, `grid_check.py power`) against release 1.0's workload of 114.15 mW: ratio 0.992, `grid_check.py compare` PASS (run 17: 112.2 mW); the grid check is sized on the larger (run 32: the workload's 116.31 mW) | 23 |
 
 Run numbers refer to the run table in runs/. This is a flat block, so flat
 timing across a hierarchy does not apply.
@@ -97,7 +95,7 @@ timing across a hierarchy does not apply.
 | tb/ | self-checking testbench, SRAM models that can short read data bits, netlist benches |
 | constraints/ | one SDC per mode (func, capture, shift) |
 | flow/ | OpenROAD-flow-scripts configuration, hooks, floorplan generator, grid |
-| scripts/ | the project's own checks, the layout picture and a timing trace aid (`tns_by_unit.tcl`, failing endpoints grouped by unit) |
+| scripts/ | the project's own checks, the layout picture, a timing trace aid (`tns_by_unit.tcl`, failing endpoints grouped by unit) and an area recovery trial (`area_recovery_trial.tcl`); the last two are not checks and are not in the flow |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
 | runs/ | run table and records |
 
@@ -130,18 +128,34 @@ Test command (what CI runs): `make ci`.
 
 ## Open items
 
-On release 1.0 the whole sign-off passes. Each failing own check is in
-signoff/pending under a key of its own:
+On run 32, as on release 1.0, the whole sign-off passes. The own checks
+that fail and the targets that are missed (each listed in signoff/pending
+under a key of its own, except the final database's utilisation, which may
+not be listed):
 
-- Clock tree skew and insertion (`make clock-check`): 1,116 ps and 3.312 ns
-  at the slow corner against the plan's 300 ps and 2.5 ns. The tree has 13 to
+- The final database's utilisation (`make check-targets`, run by `make
+  signoff`): 53.05% against 52% within a point, so the check fails. The
+  tree database reads 52.0% and the routed database before the ECO 52.6%;
+  the ECO adds 0.0216 mm2 of cells, over half of it antenna diodes (1,422)
+  and hold delay cells (269). Meeting the band needs at least 2,300 um2
+  less cell area. A trial of `repair_timing -recover_power` on the last
+  round's database freed 294 um2 at 30% of the paths with setup unchanged,
+  and 10,326 um2 at 100% with setup at -0.082 ns and 391 pins within 10% of
+  a slew limit (runs/020). An area recovery stage that keeps the ECO's
+  margins is not written.
+- Placed utilisation reads 50.9% against 52% within a point (run 32,
+  `check-targets` row in signoff/pending); the plan defines utilisation with
+  the cells after the tree and repair.
+- Clock tree skew and insertion (`make clock-check`): 999 ps and 3.393 ns
+  at the slow corner on run 32 (release 1.0: 1,116 ps and 3.312 ns) against
+  the plan's 300 ps and 2.5 ns. The tree has 13 to
   15 levels of `sg13g2_buf_8` from the port, with chains of buffers where the
   tree builder covered distance. Sign-off's slack, port skew and clock slew
   pass with it, so closure does not need the plan's figures; the plan keeps
   them as the aim of a designed tree top.
 - The clock trunk rule (DR-10): three attempts are recorded (runs 13, 18 and
-  the post-route rule of run 18); the best leaves 209 narrow segments, and the
-  release database has 2,974.
+  the post-route rule of run 18); the best leaves 209 narrow segments; run
+  32's final database has 3,475 (release 1.0: 2,974).
   A designed tree top (`CLOCK_TOP=1`) gave 140 ps and 2.344 ns at the tree
   stage on the placement estimate and kept the trunk rule on 589 of 603
   nets at global route (run 24). Routed to the end and extracted, before any
@@ -166,7 +180,8 @@ signoff/pending under a key of its own:
   round (Metal1 72.3%). On run 28's final database with sign-off's power
   table (114.14 mW) it passes: Metal1 77.9% of the derated limit as drawn
   (119.8% in the solver's model), Metal5 49.3%, drop 1.709% VDD and 1.562%
-  VSS (runs/018); no release has passed it yet.
+  VSS (runs/018). Run 32 passes it with its sign-off's power table (Metal1
+  63.8% as drawn); no release has passed it yet.
 - The strict antenna deck (`make antenna-strict`) on the release GDS: 7
   gate polygons in three cells at cumulative ratios of 200.03 to 200.80
   against 200; sign-off's and the router's antenna checks pass. The cause is
@@ -177,9 +192,9 @@ signoff/pending under a key of its own:
   repair. Run 23's last ECO round routed again that way passed the deck (run
   23a), but the margin rounds took 2 h 40 min of routing at 3 threads there,
   and run 23a's own timing after them read -0.116 ns of fast hold and 15
-  slew pins, since nothing repaired after the margin in that round. Run 28,
-  the first whole run with the margin, passes the deck on its final GDS
-  (runs/018).
+  slew pins, since nothing repaired after the margin in that round. Runs 28
+  and 32 pass the deck on their final GDS (runs/018, runs/020); no release
+  has passed it yet.
 - The base route loses the placed slack in its wires alone (run 23: -0.04 ns
   on Steiner estimates, -3.05 ns extracted), through weak drivers on
   detoured nets; repair after global route is skipped while overflow is
@@ -190,23 +205,15 @@ signoff/pending under a key of its own:
   functional setup reads -2.003 ns (TNS -95.5 ns, 227 slew pins) against
   -3.054 ns (TNS -226.7 ns, 628); the rest of the loss lies between the
   global and the detailed route, on the block matcher's `window_row`
-  paths. Not yet through the ECO and sign-off (runs/018).
+  paths. Run 32 ran with it: -1.616 ns (TNS -275.46 ns) after its route,
+  closed by the ECO to +0.027 ns (runs/020).
 - Release 1.1 (one `make signoff` at one commit from a clean checkout) has
-  not been made. Since commit 0127220 it needs the mended loader, so runs 28
-  to 31, made before the mend, cannot be it. Run 28 (commit f11441c) failed
-  sign-off on two SRAM data pins over the slew limit, one pin at 300.8 fF
-  and a 9 ps recovery miss in the capture and shift modes (runs/018); the
-  ECO's fixes for those are in runs/019, and run 30 (one more sizing round
-  with them on run 28's final database) passes every design check of the
-  whole sign-off run. Run 32 (commit 0127220, 12 threads) is the first run
-  of the mended RTL. The whole run takes longer than one working session
-  (run 32 at 12 threads: 3 h 23 min to the routed database, then 3 h 33 min
-  for ECO round 1 and 1 h 11 min for round 2; run 28: 5 h 31 min of ECO at
-  8 threads; then the views and the sign-off); a second `make signoff` in
-  the same checkout keeps every finished stage and ECO round and goes on.
-- Placed utilisation reads 50.9% against 52% within a point (run 32,
-  `check-targets` row in signoff/pending); the tree database
-  reads 52.0%.
+  not been made. Run 32 carries the mended loader and passes sign-off, but
+  ran as three invocations at three commits (above). The whole run takes
+  longer than one working session (run 32 at 12 threads: 3 h 23 min to the
+  routed database, 6 h 33 min of ECO rounds, 56 min of sign-off); a second
+  `make signoff` in the same checkout keeps every finished stage and ECO
+  round and goes on.
 - The release run's checkout was moved twice between its steps (see Release
   1.0), and the ECO trials that chose the four rounds ran by hand at 4 to 6
   threads with the scripts of their time (runs/014).
@@ -233,7 +240,8 @@ runs/015 to runs/020):
 - `make signoff` runs the own checks beside the whole sign-off run
   (grid-check after it, since it reads sign-off's power table), with
   antenna-strict among them and check-targets on the final database.
-  check-targets holds utilisation and requires the scan chains.
+  check-targets holds utilisation and requires the scan chains; its open
+  items stand in signoff/pending under the key `check-targets`.
 - The grid check judges the rails at their drawn resistance, since the
   solver ties every cell's supply pin nodes together by 1 mOhm.
 - The two surviving mutants are proven equivalent (`make mutant-proofs`, in
@@ -256,10 +264,8 @@ own checks gave check-targets (on the placed database, with utilisation
 reported only and chains not required, as the target then ran),
 scan-shift, reset-xcheck, bist-netlist and views-check PASS,
 clock-check and grid-check FAIL as listed above; `make antenna-strict` on
-the release GDS afterwards FAIL (the 7 gate polygons above). The commits
-after 139340d change documents, the run records, runs/signoff.csv (written by
-the release run) and the text of the own checks' rows in signoff/pending
-only. The release
+the release GDS afterwards FAIL (the 7 gate polygons above). Release 1.0's
+figures are in runs/014; runs/signoff.csv now holds run 32's. The release
 contains the RTL, the flow and ECO scripts, constraints, sign-off
-configuration and the own checks; `make signoff` rebuilds the GDS, the views
-and every figure above from them. Record: runs/014.
+configuration and the own checks; `make signoff` at commit 139340d rebuilds
+its GDS, views and figures from them. Record: runs/014.
