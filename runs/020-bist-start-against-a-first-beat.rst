@@ -360,12 +360,25 @@ pin, as does the ECO's base.
 A trial on the final round's routed database (``scripts/area_recovery_trial.tcl``:
 OpenROAD's ``repair_timing -recover_power`` with a 0.15 ns setup margin in
 an ECO-style session on its slow and fast extraction, 2 threads, no route;
-not part of the flow) freed 161 um2 at 10% of the paths and 294
-um2 at 30%, with setup unchanged at +0.027 ns (2 and 8 pins within 10% of a
-slew limit), and 10,326 um2 (0.23 points, to 52.82%) at 100%, where setup fell to -0.082 ns and 391 pins came within
-10% of a slew limit. Meeting the band needs at least 2,300 um2 less cell
-area (53.0%), so a recovery stage would have to pick its cells with the
-ECO's slew margin in view, then route and sign off again. Not done. (The
+not part of the flow) freed, by the share of paths it was given:
+
+=======  ===========  ==========  =========  ==================
+Paths    Area freed   Setup, slow Hold, fast Pins within 10% of
+         (um2)        (ns)        (ns)       a slew limit
+=======  ===========  ==========  =========  ==================
+(none)   0            +0.027      +0.049     0
+10%      161          +0.027      +0.051     2
+30%      294          +0.027      +0.051     8
+50%      6,220        +0.010      +0.028     304
+70%      9,705        +0.016      +0.028     388
+100%     10,326       -0.082      +0.028     391
+=======  ===========  ==========  =========  ==================
+
+The 100% row is 0.23 points (to 52.82%). Meeting the band needs at least
+2,300 um2 less cell area (53.0%). From 50% of the paths on the recovery
+frees enough, but leaves about 300 pins within the ECO's 10% slew margin;
+a recovery stage would follow it with the ECO's electrical repair and a hold
+check, then route, and the layout would be signed off again. Not done. (The
 100% session then stopped on a line of the trial's first version that read
 a variable of another session; its figures above were printed before it.)
 

@@ -139,10 +139,10 @@ not be listed):
   the ECO adds 0.0216 mm2 of cells, over half of it antenna diodes (1,422)
   and hold delay cells (269). Meeting the band needs at least 2,300 um2
   less cell area. A trial of `repair_timing -recover_power` on the last
-  round's database freed 294 um2 at 30% of the paths with setup unchanged,
-  and 10,326 um2 at 100% with setup at -0.082 ns and 391 pins within 10% of
-  a slew limit (runs/020). An area recovery stage that keeps the ECO's
-  margins is not written.
+  round's database, not routed, freed 294 um2 at 30% of the paths with
+  setup unchanged, and 6,220 um2 at 50% with setup at +0.010 ns and 304
+  pins within the ECO's 10% slew margin (runs/020). An area recovery stage
+  that keeps the ECO's margins is not written.
 - Placed utilisation reads 50.9% against 52% within a point (run 32,
   `check-targets` row in signoff/pending); the plan defines utilisation with
   the cells after the tree and repair.
