@@ -362,17 +362,17 @@ OpenROAD's ``repair_timing -recover_power`` with a 0.15 ns setup margin in
 an ECO-style session on its slow and fast extraction, 2 threads, no route;
 not part of the flow) freed, by the share of paths it was given:
 
-=======  ===========  ==========  =========  ==================
-Paths    Area freed   Setup, slow Hold, fast Pins within 10% of
-         (um2)        (ns)        (ns)       a slew limit
-=======  ===========  ==========  =========  ==================
-(none)   0            +0.027      +0.049     0
-10%      161          +0.027      +0.051     2
-30%      294          +0.027      +0.051     8
-50%      6,220        +0.010      +0.028     304
-70%      9,705        +0.016      +0.028     388
-100%     10,326       -0.082      +0.028     391
-=======  ===========  ==========  =========  ==================
+=======  ===========  ============  ==========  ==================
+Paths    Area freed   Setup, slow   Hold, fast  Pins within 10% of
+         (um2)        (ns)          (ns)        a slew limit
+=======  ===========  ============  ==========  ==================
+(none)   0            +0.027        +0.049      0
+10%      161          +0.027        +0.051      2
+30%      294          +0.027        +0.051      8
+50%      6,220        +0.010        +0.028      304
+70%      9,705        +0.016        +0.028      388
+100%     10,326       -0.082        +0.028      391
+=======  ===========  ============  ==========  ==================
 
 The 100% row is 0.23 points (to 52.82%). Meeting the band needs at least
 2,300 um2 less cell area (53.0%). From 50% of the paths on the recovery
