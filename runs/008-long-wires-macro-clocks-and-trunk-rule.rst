@@ -1,5 +1,5 @@
 Long wires, macro clock pins and the clock trunk rule
-====================================================
+=====================================================
 
 Runs: run 12 is ``make gds NUM_CORES=8`` with the flow of commit b253841 and
 the RTL of commit 66d446f. It placed, built the tree and was stopped in global
