@@ -95,7 +95,7 @@ timing across a hierarchy does not apply.
 | tb/ | self-checking testbench, SRAM models that can short read data bits, netlist benches |
 | constraints/ | one SDC per mode (func, capture, shift) |
 | flow/ | OpenROAD-flow-scripts configuration, hooks, floorplan generator, grid |
-| scripts/ | the project's own checks, the layout picture, a timing trace aid (`tns_by_unit.tcl`, failing endpoints grouped by unit) and an area recovery trial (`area_recovery_trial.tcl`); the last two are not checks and are not in the flow |
+| scripts/ | the project's own checks, the layout picture, a timing trace aid (`tns_by_unit.tcl`, failing endpoints grouped by unit) and area recovery trials (`area_recovery_trial.tcl` without a route, `area_recovery_round_trial.sh` as an ECO round); these are not checks and are not in the flow |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
 | runs/ | run table and records |
 
