@@ -382,6 +382,41 @@ check, then route, and the layout would be signed off again. Not done. (The
 100% session then stopped on a line of the trial's first version that read
 a variable of another session; its figures above were printed before it.)
 
+Area recovery round, trial (run 33)
+-----------------------------------
+
+``scripts/area_recovery_round_trial.sh`` (``TRIAL_PERCENT=50``, 12
+threads, 21:15 to 22:22 UTC, in run 32's build folder, variant folder
+``trial_round``) ran one ECO round on run 32's last routed database with
+``scripts/area_recovery_round_trial.tcl`` in place of the functional
+session: ``repair_timing -recover_power 50``, then the ECO's electrical
+repair, setup repair by sizing and hold repair; the test-mode sessions, the
+route and the antenna rounds are the ECO's own (sizing round, full
+capacity).
+
+- The recovery freed 6,196 um2 (1,033,671 to 1,027,475 um2) and left
+  +0.010 ns and 304 pins within the 10% slew margin; the electrical repair
+  put back 262 buffers on 213 nets, and the session ended at 1,030,859 um2
+  (52.99%) with +0.104 ns setup, +0.051 ns fast hold and no slew pin on its
+  estimates. 1,276 cells were new, resized or moved and 2,097 nets touched.
+- The route (21:24 to 22:20 UTC) ended with 0 violations; the antenna
+  rounds added 165 diodes at the kit's limit and 152 in the margin rounds,
+  none left inside the margin.
+- After its route: ``slow setup WNS -2.651 ns TNS -47.65 ns``, at
+  ``u_mem_gain_h0.u_macro/A_DIN[25]`` (-2.65 ns) and
+  ``u_mem_gain_h1.u_macro/A_DIN[17]`` (-2.06 ns); fast hold +0.030 ns;
+  133 slew and 28 capacitance pins; capture and shift +0.366 ns. Cell area
+  1.0327 mm2 (53.03%): the diodes (317, 0.0017 mm2) and the electrical
+  repair took back more than the 2,300 um2 needed.
+
+So a recovery round over about 2,100 nets does what the ECO's first rounds
+did: the reroute lengthens the touched nets, and the downsized drivers then
+miss on the long ones. It would need the sizing rounds again, which add area
+back. This trial decides against power recovery as the way to the band; the
+area has to come out where it is added (the antenna diodes of the margin
+rounds, the hold delay cells) or the band on the final database has to be
+decided again.
+
 Where the base TNS lies
 -----------------------
 
@@ -418,6 +453,8 @@ Open
 
 - The final database's utilisation, 53.05% against the band's 53%
   (above); check-targets fails on it, and no open item may stand for it.
+  A recovery round (run 33) did not meet the band after its route and lost
+  setup.
 - The clock check (999 ps, 3.393 ns, 3,475 narrow trunk segments; stock
   tree), as for every run since release 1.0.
 - Run 32 is not one invocation at one commit: synthesis to route ran at

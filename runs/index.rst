@@ -273,3 +273,17 @@ fill.
 |     |          | and the clock check   |        |         |         |          |     |           |                                  |
 |     |          | (999 ps, 3.393 ns)    |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 33  | 41c421b  | trial: one area       | -2.651 | -47.65  | +0.030  |          | 0   | 1.0327    | A BIST start against a packet's  |
+|     |          | recovery round (power |        |         |         |          |     | mm2       | first beat, and check-targets at |
+|     |          | recovery at 50% of    |        |         |         |          |     |           | freeze                           |
+|     |          | the paths,            |        |         |         |          |     |           |                                  |
+|     |          | electrical, setup and |        |         |         |          |     |           |                                  |
+|     |          | hold repair) on run   |        |         |         |          |     |           |                                  |
+|     |          | 32's final routed     |        |         |         |          |     |           |                                  |
+|     |          | database, 12 threads; |        |         |         |          |     |           |                                  |
+|     |          | 2,097 nets rerouted   |        |         |         |          |     |           |                                  |
+|     |          | with 0 violations,    |        |         |         |          |     |           |                                  |
+|     |          | 317 diodes; cell area |        |         |         |          |     |           |                                  |
+|     |          | 1.0327 mm2 (53.03%),  |        |         |         |          |     |           |                                  |
+|     |          | setup lost            |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

@@ -138,11 +138,12 @@ not be listed):
   tree database reads 52.0% and the routed database before the ECO 52.6%;
   the ECO adds 0.0216 mm2 of cells, over half of it antenna diodes (1,422)
   and hold delay cells (269). Meeting the band needs at least 2,300 um2
-  less cell area. A trial of `repair_timing -recover_power` on the last
-  round's database, not routed, freed 294 um2 at 30% of the paths with
-  setup unchanged, and 6,220 um2 at 50% with setup at +0.010 ns and 304
-  pins within the ECO's 10% slew margin (runs/020). An area recovery stage
-  that keeps the ECO's margins is not written.
+  less cell area. A trial round of power recovery at 50% of the paths with
+  the ECO's electrical, setup and hold repair (run 33) ended its repair at
+  52.99% and +0.104 ns on estimates, but after rerouting its 2,097 nets it
+  read 53.03% (317 more antenna diodes) and -2.651 ns of setup (runs/020).
+  The area has to come out where the ECO adds it, or the band on the final
+  database has to be decided again; neither is done.
 - Placed utilisation reads 50.9% against 52% within a point (run 32,
   `check-targets` row in signoff/pending); the plan defines utilisation with
   the cells after the tree and repair.
