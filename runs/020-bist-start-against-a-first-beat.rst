@@ -392,7 +392,9 @@ threads, 21:15 to 22:22 UTC, in run 32's build folder, variant folder
 session: ``repair_timing -recover_power 50``, then the ECO's electrical
 repair, setup repair by sizing and hold repair; the test-mode sessions, the
 route and the antenna rounds are the ECO's own (sizing round, full
-capacity).
+capacity). The run used copies of the two scripts made before they were
+committed (41c421b); the Tcl is the same, and the shell script then named
+run 32's checkout by its path instead of the checkout it stands in.
 
 - The recovery freed 6,196 um2 (1,033,671 to 1,027,475 um2) and left
   +0.010 ns and 304 pins within the 10% slew margin; the electrical repair
