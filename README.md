@@ -128,10 +128,10 @@ Test command (what CI runs): `make ci`.
 
 ## Open items
 
-On run 32, as on release 1.0, the whole sign-off passes. The own checks
-that fail and the targets that are missed (each listed in signoff/pending
-under a key of its own, except the final database's utilisation, which may
-not be listed):
+On run 32, as on release 1.0, the whole sign-off passes. What is open,
+each item listed in signoff/pending under a key of its own except the final
+database's utilisation, which may not be listed (the electromigration and
+strict antenna items fail on release 1.0 and pass on run 32):
 
 - The final database's utilisation (`make check-targets`, run by `make
   signoff`): 53.05% against 52% within a point, so the check fails. The
