@@ -36,8 +36,8 @@ early: place
 
 # NETLIST SIMULATIONS
 # NETLIST is a Verilog netlist or an OpenROAD database, by default the flow's
-# latest database (or the ECO variant's 6_final.v once the flow has finished).
-NETLIST ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.v))
+# latest database (or the final variant's 6_final.v once the flow has finished).
+NETLIST ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(FINAL_RESULTS)/6_final.v))
 SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.rpt
 NETLIST_GIVEN = test -n "$(NETLIST)" || { echo "no netlist in $(FLOW_RESULTS), give NETLIST="; exit 1; }
 
@@ -66,12 +66,12 @@ bist-netlist:
 # CLOCK TREE AND GRID CHECKS
 # CLOCK_DB is the latest of the tree and routed databases; the trunk widths
 # need a routed one (give CLOCK_ARGS=--no-widths on 4_cts.odb).
-CLOCK_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb))
+CLOCK_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(FINAL_RESULTS)/6_final.odb))
 CLOCK_ARGS ?=
 # GRID_DB is the latest database with placed cells. The load is the workload's
 # instance power table from sign-off's power check; without it, the
 # workload's measured power spread by OpenSTA's default activity.
-GRID_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/6_final.odb))
+GRID_DB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/5_route.odb $(FINAL_RESULTS)/6_final.odb))
 GRID_POWER ?= $(wildcard $(SIGNOFF_OUT)/whole/power/instances.tsv)
 WORKLOAD_MW ?= 111.8
 # The load is 1.25 times the larger of the workload and the BIST window; the
@@ -95,7 +95,7 @@ grid-check:
 # only a higher metal joins, and the SRAM abstracts give the router's check no
 # gate or diffusion areas. This copy of the deck, made in the build folder,
 # counts a diode for a layer only where the wiring up to that layer joins it.
-ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_GDS ?= $(FINAL_RESULTS)/6_final.gds
 KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 .PHONY: antenna-strict
@@ -133,7 +133,7 @@ signoff: gds views
 	status=0; mkdir -p $(SIGNOFF_OUT); \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT)/whole > $(SIGNOFF_OUT)/whole.log 2>&1 & pid=$$!; \
 	for check in $(OWN_CHECKS_BESIDE); do \
-		$(MAKE) --no-print-directory $$check TARGET_DB=$(ECO_RESULTS)/6_final.odb || { echo "$$check FAILED"; status=1; }; \
+		$(MAKE) --no-print-directory $$check TARGET_DB=$(FINAL_RESULTS)/6_final.odb || { echo "$$check FAILED"; status=1; }; \
 	done; \
 	wait $$pid || { echo "signoff run FAILED"; status=1; }; \
 	cat $(SIGNOFF_OUT)/whole.log; \

@@ -29,7 +29,7 @@ $(FLOW_WORK)/lib/%.lib: $(KIT_LIBS)/%.lib
 	mkdir -p $(dir $@)
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
-.PHONY: synth floorplan place cts route eco gds flow-clean check-placed report-placed check-targets
+.PHONY: synth floorplan place cts route eco final gds flow-clean check-placed report-placed check-targets
 
 synth: $(MACRO_LIBS)
 	$(ORFS) synth
@@ -72,15 +72,13 @@ route: cts
 # repair by sizing alone (the drivers of the nets that the second round's
 # route lengthened, and the delay cells on paths that miss setup). After each
 # round's route, two sessions time the capture and shift modes on its
-# extraction and change nothing (eco_after.tcl). The flow's finishing steps
-# (density fill, final report and extraction, GDS) run on the last round's
-# variant. The ECO
-# is redone when its scripts, the mode constraints or the routed database
-# change in content. Each finished round stamps its results folder
-# (round.sources) with that content hash chained through the rounds before it;
-# a round is kept when its stamp matches, its routed database is there and no
-# earlier round was redone, so an ECO that was stopped starts again at the
-# round it stopped in.
+# extraction and change nothing (eco_after.tcl). The tie sharing stage
+# (below) takes the last round's routed database. The ECO is redone when its
+# scripts, the mode constraints or the routed database change in content.
+# Each finished round stamps its results folder (round.sources) with that
+# content hash chained through the rounds before it; a round is kept when its
+# stamp matches, its routed database is there and no earlier round was
+# redone, so an ECO that was stopped starts again at the round it stopped in.
 ECO_VARIANT = eco
 ECO_ROUNDS = eco_1 eco_2 eco_3 $(ECO_VARIANT)
 # Rounds that route with each layer's full capacity (eco_route.tcl), and
@@ -142,7 +140,6 @@ eco: route
 			echo $$stamp > $$results/round.sources; \
 			source=$$results; \
 		done; \
-		env ECO_SOURCE=$$source $(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(FINISH_STEPS) || exit 1; \
 		echo $$sum > $(ECO_RESULTS)/eco.sources; fi
 	for variant in $(ECO_ROUNDS); do \
 		(cd $(FLOW_WORK)/logs/ihp-sg13g2/boonville_shp/$$variant && grep -H '^ECO' 5_4_eco_base.log 5_4_eco_split.log \
@@ -150,7 +147,41 @@ eco: route
 			5_4_eco_after_capture.log 5_4_eco_after_shift.log); \
 	done
 
-gds: eco
+# TIE SHARING AND FINISH
+# flow/tie_share.tcl joins tie cells' loads to nearby tie cells on the ECO's
+# last routed database and routes the changes, in a variant of its own
+# (FINAL_VARIANT), whose test modes are then timed as after an ECO round
+# (eco_after.tcl). The flow's finishing steps (density fill, final report and
+# extraction, GDS) run on that variant, which is the database handed over.
+# The stage is redone when the ECO's routed database, its scripts or its
+# settings change in content, and it leaves the ECO's rounds as they are.
+FINAL_VARIANT = final
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/boonville_shp/$(FINAL_VARIANT)
+FINAL_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/boonville_shp/$(FINAL_VARIANT)
+# A load moves to a tie cell within this Manhattan distance, um, of its pin,
+# and a tie cell keeps at most this many loads (flow/tie_share.tcl)
+TIE_SHARE_DISTANCE = 10
+TIE_SHARE_FANOUT = 3
+FINAL_SOURCES = flow/tie_share.tcl flow/eco_common.tcl flow/eco_after.tcl flow/clock_split.tcl flow/clock_balance.tcl \
+	flow/macro_layers.tcl flow/supply_connect.tcl $(wildcard constraints/*.sdc) $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc
+
+final: eco
+	mkdir -p $(FINAL_RESULTS)
+	sum=`{ sha1sum $(FINAL_SOURCES) | cut -c1-40; echo $(TIE_SHARE_DISTANCE) $(TIE_SHARE_FANOUT) $(ECO_ANTENNA_MARGIN) $(ECO_ELECTRICAL_MARGIN); } | sha1sum | cut -c1-40`; \
+	if [ "$$sum" != "`cat $(FINAL_RESULTS)/final.sources 2>/dev/null`" ]; then \
+		rm -f $(FINAL_RESULTS)/final.sources $(FINAL_RESULTS)/5_route.* $(FINAL_RESULTS)/6_*; \
+		env ECO_SOURCE=$(ECO_RESULTS) ECO_MODE= TIE_SHARE_DISTANCE=$(TIE_SHARE_DISTANCE) TIE_SHARE_FANOUT=$(TIE_SHARE_FANOUT) \
+			$(ECO_ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/tie_share.tcl RUN_LOG_NAME_STEM=5_5_ties || exit 1; \
+		test -f $(FINAL_RESULTS)/5_route.odb || { echo "tie sharing wrote no 5_route.odb"; exit 1; }; \
+		for mode in capture shift; do \
+			env ECO_SOURCE=$(ECO_RESULTS) ECO_MODE=$$mode $(ECO_ORFS) FLOW_VARIANT=$(FINAL_VARIANT) run \
+				RUN_SCRIPT=$(CURDIR)/flow/eco_after.tcl RUN_LOG_NAME_STEM=5_5_ties_after_$$mode || exit 1; \
+		done; \
+		env ECO_SOURCE=$(ECO_RESULTS) $(ECO_ORFS) FLOW_VARIANT=$(FINAL_VARIANT) $(FINISH_STEPS) || exit 1; \
+		echo $$sum > $(FINAL_RESULTS)/final.sources; fi
+	cd $(FINAL_LOGS) && grep -H '^TIES\|^ECO' 5_5_ties.log 5_5_ties_after_capture.log 5_5_ties_after_shift.log
+
+gds: final
 
 # The placed database against the flow's constraints (scan pins free) and
 # then against each sign-off mode's.

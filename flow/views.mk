@@ -1,9 +1,10 @@
 # HAND-OFF VIEWS
-# The views are built from the ECO variant's final database into VIEWS_DIR.
+# The views are built from the final variant's database (flow.mk, tie
+# sharing) into VIEWS_DIR.
 # Each SDC and each Liberty model is written in an openroad session of its
 # own, with one corner's Liberty and parasitics loaded.
 VIEWS_DIR ?= build/views
-VIEWS_ODB = $(ECO_RESULTS)/6_final.odb
+VIEWS_ODB = $(FINAL_RESULTS)/6_final.odb
 VIEWS_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 VIEWS_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES = func capture shift
@@ -49,10 +50,10 @@ endef
 
 .PHONY: views views-check
 
-views: eco $(MACRO_LIBS)
+views: final $(MACRO_LIBS)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)/spef $(VIEWS_DIR)/sdc $(VIEWS_DIR)/lib $(VIEWS_DIR)/logs
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/boonville_shp.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/boonville_shp.gds
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(VIEWS_DIR)/boonville_shp_scan_chains.rpt
 	VIEWS_ODB=$(VIEWS_ODB) VIEWS_NETLIST=$(VIEWS_DIR)/boonville_shp.v VIEWS_PHYSICAL_NETLIST=$(VIEWS_DIR)/boonville_shp_physical.v \
 		$(VIEWS_OPENROAD) flow/views_netlist.tcl > $(VIEWS_DIR)/logs/netlist.log 2>&1

@@ -2,10 +2,11 @@ include = "signoff/boonville_shp.limits.toml"
 design = "design.json"
 patience = 4
 
-# The finished layout is the ECO variant's (flow/eco.tcl); -D variant=base
-# judges the routed database before the ECO.
+# The finished layout is the final variant's (the ECO's last round with its
+# tie cells shared, flow/tie_share.tcl); -D variant=eco judges the ECO's last
+# round and -D variant=base the routed database before the ECO.
 [vars]
-variant = "eco"
+variant = "final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/boonville_shp/base/1_2_yosys.v"
