@@ -989,9 +989,9 @@ build held run 17's ``3_place.odb``, ``6_final.v`` (in place of the ECO
 variant's) and ``scan_chains.rpt``, with ``release = true`` dropped. Each
 clean copy passed (``CHECK TARGETS PASS``, ``BIST NETLIST PASS``, ``SCAN SHIFT
 PASS``), and all three faults were caught, in 474 s together with two jobs.
-At a release the BIST and scan entries read the ECO variant's ``6_final.v``;
-``signoff run --release`` on run 32 caught all four entries, these two on
-its final netlist.
+At a release the BIST and scan entries read the final variant's ``6_final.v``;
+``signoff run --release`` on runs 32 and 34 caught all four entries, these
+two on each run's final netlist.
 
 The first BIST entry tied ``A_DIN[3]`` of the same macro, and all three BIST
 runs passed. The BIST writes and reads through the macro's own BIST port

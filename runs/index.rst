@@ -287,3 +287,18 @@ fill.
 |     |          | 1.0327 mm2 (53.03%),  |        |         |         |          |     |           |                                  |
 |     |          | setup lost            |        |         |         |          |     |           |                                  |
 +-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+
+| 34  | c225cc5  | run 32 with its tie   | +0.026 | 0.00    | +0.049  |          | 0   | 1.0234    | Tie sharing on the final         |
+|     |          | cells shared after    |        |         |         |          |     | mm2       | database                         |
+|     |          | the ECO (1,409 of     |        |         |         |          |     |           |                                  |
+|     |          | 6,310 removed, 17 min |        |         |         |          |     |           |                                  |
+|     |          | with finishing,       |        |         |         |          |     |           |                                  |
+|     |          | rerouted with 0       |        |         |         |          |     |           |                                  |
+|     |          | violations); final    |        |         |         |          |     |           |                                  |
+|     |          | utilisation 52.8%;    |        |         |         |          |     |           |                                  |
+|     |          | whole sign-off        |        |         |         |          |     |           |                                  |
+|     |          | SIGNOFF PASS (29      |        |         |         |          |     |           |                                  |
+|     |          | checks, recorded);    |        |         |         |          |     |           |                                  |
+|     |          | own checks pass but   |        |         |         |          |     |           |                                  |
+|     |          | the clock check (998  |        |         |         |          |     |           |                                  |
+|     |          | ps, 3.391 ns)         |        |         |         |          |     |           |                                  |
++-----+----------+-----------------------+--------+---------+---------+----------+-----+-----------+----------------------------------+

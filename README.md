@@ -11,37 +11,42 @@ tested through an IEEE 1149.1 TAP, memory BIST and full scan.
 
 ![Routed layout](doc/layout.png)
 
-The picture is run 32's final database (the layout of the current RTL, below):
+The picture is run 34's final database (the layout of the current RTL, below):
 macros by instance, standard cells as a density shade, the TopMetal1 supply
 grid (the Metal5 bars are not drawn), the pin edges by interface and the
 keep-out at the south-west corner. It is drawn by scripts/layout_picture.py
-from the ECO variant's final DEF.
+from the final variant's DEF.
 
 **Not signed off.** The specification signs the block off when sign-off
 gives SIGNOFF PASS and the project's own checks pass. On the layout of the
-current RTL (run 32 in the run table, runs/020) sign-off gives SIGNOFF PASS
-with 29 checks passing, but two own checks fail: the final database's
-utilisation is 53.05% against 52% within a point (`make check-targets`), and
-the clock tree's skew, insertion and trunk widths miss the plan's figures
-(`make clock-check`). Run 32 built the block from a clean checkout with an
-empty build folder at 12 threads: synthesis, placement, tree and route with
-no router violation (3 h 23 min), the ECO stage in four rounds, each routed
+current RTL (run 34 in the run table, runs/021) sign-off gives SIGNOFF PASS
+with 29 checks passing, and every own check passes but one: the clock
+tree's skew, insertion and trunk widths miss the plan's figures (`make
+clock-check`). Run 32 built the block from a clean checkout with an empty
+build folder at 12 threads: synthesis, placement, tree and route with no
+router violation (3 h 23 min), and the ECO stage in four rounds, each routed
 incrementally with no router violation and no antenna net left (6 h 33 min
-in all), the hand-off views, and the whole `signoff run -j 12 --record --out
-build/signoff/whole` (figures in runs/signoff.csv). Setup closes with +0.027
-ns at the slow corner and hold with +0.049 ns at the fast corner in every
-mode; DRC (kit deck, no waiver), LVS, antennas, drop, the strict antenna deck
-and electromigration pass. `signoff run --release` on the same checkout
-afterwards gives SIGNOFF PASS with 30 checks (28 min): the record check
-finds the figures within 2% of runs/signoff.csv, and the four fault entries
-are caught, the three layout ones on run 32's placed database and final
-netlist.
+in all; runs/020). Run 34 went on in the same checkout and build with the
+tie sharing stage (`make final`, 17 min with the finishing steps): 1,409 of
+the 6,310 single-load tie-high cells on standard-cell pins were removed and
+their loads joined to a tie within 10 um, routed again with no router
+violation and no antenna net, which brought the final database's
+utilisation from 53.05% to 52.8%. Then `make signoff NUM_CORES=12`: the
+hand-off views, the whole `signoff run -j 12 --record --out
+build/signoff/whole` (figures in runs/signoff.csv) and the own checks.
+Setup closes with +0.026 ns at the slow corner and hold with +0.049 ns at
+the fast corner in every mode; DRC (kit deck, no waiver), LVS, antennas,
+drop, the strict antenna deck, electromigration and the floorplan and scan
+targets pass. `signoff run --release` on the same checkout afterwards gives
+SIGNOFF PASS with 30 checks (37 min): the record check finds the figures
+within 2% of runs/signoff.csv, and the four fault entries are caught, the
+three layout ones on run 32's placed database and run 34's final netlist.
 
-Run 32 ran as three invocations of `make signoff` in one checkout, at
-commits 0127220 (to the routed database), 3c92676 (ECO rounds 1 and 2) and
-7f5c6a5 (the rest); no flow stage source changed between them. It is
-therefore not release 1.1, which is one `make signoff` at one commit from a
-clean checkout (Open items).
+Run 34 is four invocations in one checkout, at commits 0127220 (to the
+routed database), 3c92676 (ECO rounds 1 and 2), 7f5c6a5 (ECO rounds 3 and
+4) and c225cc5 (tie sharing and sign-off); no source of a finished stage
+changed between them. It is therefore not release 1.1, which is one `make
+signoff` at one commit from a clean checkout (Open items).
 
 Release 1.0 (below) is the last release. Its RTL can start a BIST under an
 input packet: a packet whose first beat is offered in the BIST's first
@@ -53,33 +58,33 @@ first beat at every clk offset from 0 to 6 cycles after the request
 
 ## Targets
 
-Figures are from run 32 in the run table (the layout of the current RTL: a clean checkout, the ECO in four rounds, the whole sign-off recorded in runs/signoff.csv) unless the run column says otherwise.
+Figures are from run 34 in the run table (the layout of the current RTL: run 32's clean checkout and ECO in four rounds, then the tie sharing stage and the whole sign-off recorded in runs/signoff.csv) unless the run column says otherwise; placement, tree and route figures are run 32's, the same databases.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.184 ns; sign-off after the ECO: setup +0.027 ns in func and +0.321 ns in capture and shift at the slow corner (before the ECO: -1.616 ns, the ECO's own extraction) | 32 |
-| Hold | no violation after repair | sign-off after the ECO: +0.049 ns at the fast corner in every mode; +0.150 ns (func) and +0.114 ns (capture, shift) at the slow corner | 32 |
-| Throughput | 2,048 cycles a tile | 2,048 (`FIGURE tile_cycles` of `test=workload`) | 32 |
-| Function | bench passes, 90% coverage, mutant bars | sign-off's bench (17 of 17 items, with the `bist` run's first-beat sweep), coverage and mutants pass on the mended RTL; the two surviving mutants are proven equivalent by `make mutant-proofs` (sby, in CI; survivor 90 in func mode only). The sweep fails on release 1.0's RTL (runs/020) | 32, CI |
-| Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv and gatesim pass on the final netlist | 32 |
-| Size | about 32,000 cells | 42,490 cells without buffers and ties (sign-off's size check), 90,220 synthesised cells with ABC's buffers, 68,197 cells in the final database | 32 |
-| Outline | twice as wide as tall, 52% utilisation | core 2,993 x 1,501 um, die 3,243 x 1,622 um, derived at RTL freeze; 50.9% placed (open in signoff/pending), 52.0% after the tree, 53.05% on the final database (fail: 0.05 points over the band; `make check-targets`) | 32 |
-| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire on the placed, tree and final databases; blockage on every layer (`make check-targets`) | 32 |
-| Pin edges | stream in west, out east, ring and TAP north | as specified on the placed, tree and final databases (`make check-targets`) and in the LEF view (`make views-check`) | 32 |
-| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 (sign-off's routing: no net above TopMetal1) | 32 |
-| Scan | 8 balanced chains, full scan | 8 chains of 868 flops on the placed, tree and final databases (`make check-targets`); shift through every chain passed on the final netlist (`make scan-shift`) | 32 |
-| Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 32 |
-| Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 32 |
-| Clock slew | sign-off's clock checks | pass; 112.37 ps at the typical corner against 150 ps | 32 |
-| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not met: `make clock-check`, with the clocks timed on the extracted wires, reads 999 ps and 3.393 ns at the slow corner (release 1.0: 1,116 ps and 3.312 ns). Timing closes with this tree; the plan keeps the figures as an aim (runs/014). The designed tree top (`CLOCK_TOP=1`, in trial), routed and extracted before any ECO: 555 ps (fail) and 2.442 ns (pass); after one ECO round with the local trees balanced on the extracted wires: 856 ps and 2.353 ns (run 24e, worse; runs/017) | 32, 24, 24e |
-| Clock trunks | twice minimum width to the last level (DR-10) | not met: 3,475 trunk segments at minimum width (release 1.0: 2,974); the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations; the designed tree top with the rule kept through routing (run 24, in trial) leaves 58 narrow Metal2 segments of 5,932, none from the pin to level 3 | 32, 24 |
-| Routing | no violation | base route with no violation; all four ECO routes with no violation and no antenna net left; sign-off's routing, antenna, LVS and DRC (kit deck, no waiver) pass | 32 |
-| Antennas (strict deck) | below the kit's ratio limit | sign-off's antenna check and the router's pass; the stricter copy of the kit's deck (`make antenna-strict`) passes on the final GDS, with the ECO's repair at the metal layers' cumulative limit lowered by 40%. On release 1.0's GDS it found 7 gate polygons in three cells at cumulative ratios of 200.03 to 200.80 against 200 | 32, 22 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, placed WNS within 5% (-0.375 ns) | placed WNS -0.184 ns; sign-off on the final database: setup +0.026 ns in func and +0.323 ns in capture and shift (recovery from rst_n) at the slow corner (before the ECO: -1.616 ns, the ECO's own extraction) | 32, 34 |
+| Hold | no violation after repair | sign-off on the final database: +0.049 ns at the fast corner in every mode; +0.151 ns (func) and +0.116 ns (capture, shift) at the slow corner | 34 |
+| Throughput | 2,048 cycles a tile | 2,048 (`FIGURE tile_cycles` of `test=workload`) | 34 |
+| Function | bench passes, 90% coverage, mutant bars | sign-off's bench (17 of 17 items, with the `bist` run's first-beat sweep), coverage and mutants pass on the mended RTL; the two surviving mutants are proven equivalent by `make mutant-proofs` (sby, in CI; survivor 90 in func mode only). The sweep fails on release 1.0's RTL (runs/020) | 34, CI |
+| Netlist | equal to the RTL | sign-off's size, structure, crossings, equiv and gatesim pass on the final netlist | 34 |
+| Size | about 32,000 cells | 42,490 cells without buffers and ties (sign-off's size check), 90,220 synthesised cells with ABC's buffers, 66,788 cells in the final database besides fill (61,476 and 5,312 antenna diodes) | 34 |
+| Outline | twice as wide as tall, 52% utilisation | core 2,993 x 1,501 um, die 3,243 x 1,622 um, derived at RTL freeze; 50.9% placed (open in signoff/pending), 52.0% after the tree, 52.6% routed, 53.05% after the ECO, 52.8% on the final database after tie sharing (`make check-targets`: pass) | 32, 34 |
+| Keep-out | 250 x 250 um at the south-west corner | no cell, pin or wire on the placed and tree databases (run 32) and the final database (run 34); blockage on every layer (`make check-targets`) | 32, 34 |
+| Pin edges | stream in west, out east, ring and TAP north | as specified on the placed, tree and final databases (`make check-targets`) and in the LEF view (`make views-check`) | 32, 34 |
+| Layers | Metal1 to TopMetal1 | routing and supply up to TopMetal1 (sign-off's routing: no net above TopMetal1) | 34 |
+| Scan | 8 balanced chains, full scan | 8 chains of 868 flops on the placed, tree and final databases (`make check-targets`); shift through every chain passed on the final netlist (`make scan-shift`) | 32, 34 |
+| Memory BIST | through the TAP on the netlist | passed on the final netlist, clean, with a stuck bit and with shorted bits (`make bist-netlist`) | 34 |
+| Reset | no control output unknown after reset | passed on the final netlist (`make reset-xcheck`) | 34 |
+| Clock slew | sign-off's clock checks | pass; 112.37 ps at the typical corner against 150 ps | 34 |
+| Clock tree | at most 300 ps skew, 2.5 ns insertion (plan) | not met: `make clock-check`, with the clocks timed on the extracted wires, reads 998 ps and 3.391 ns at the slow corner (release 1.0: 1,116 ps and 3.312 ns). Timing closes with this tree; the plan keeps the figures as an aim (runs/014). The designed tree top (`CLOCK_TOP=1`, in trial), routed and extracted before any ECO: 555 ps (fail) and 2.442 ns (pass); after one ECO round with the local trees balanced on the extracted wires: 856 ps and 2.353 ns (run 24e, worse; runs/017) | 34, 24, 24e |
+| Clock trunks | twice minimum width to the last level (DR-10) | not met: 3,474 trunk segments at minimum width (release 1.0: 2,974); the rule applied after routing (attempt 3, run 18) left 209 narrow segments and 38 router violations; the designed tree top with the rule kept through routing (run 24, in trial) leaves 58 narrow Metal2 segments of 5,932, none from the pin to level 3 | 34, 24 |
+| Routing | no violation | base route with no violation; all four ECO routes and the tie sharing route with no violation and no antenna net left; sign-off's routing, antenna, LVS and DRC (kit deck, no waiver) pass | 32, 34 |
+| Antennas (strict deck) | below the kit's ratio limit | sign-off's antenna check and the router's pass; the stricter copy of the kit's deck (`make antenna-strict`) passes on the final GDS, with the ECO's repair at the metal layers' cumulative limit lowered by 40%. On release 1.0's GDS it found 7 gate polygons in three cells at cumulative ratios of 200.03 to 200.80 against 200 | 34, 22 |
 | Global routing | no overflow | 408 overflowing edges, between the chroma pairs and east of them and by the keep-out's north-east corner; the detailed router routed round them (run 31: 117; the increase is not traced) | 32 |
-| Power | about 76 mW expected (plan) | 116.31 mW on the workload, typical corner, extracted (sign-off's power table; the plan is corrected) | 32 |
-| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.315%, VSS 1.197% against 1.6% at the workload; `make grid-check` at 1.25 x 116.31 mW with the rails as drawn: 1.732% VDD, 1.597% VSS | 32 |
-| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | `make grid-check` at 1.25 x 116.31 mW, rails as drawn: Metal1 63.8% of the derated limit (157.0% in the solver's model, which ties each cell's supply pin nodes together), Metal5 49.8%, TopMetal1 23.3%, every via under 31%; pass. Release 1.0: Metal1 rails at 138.9% in the solver's model (fail) | 32, 22 |
-| BIST power (DR-8) | below the workload's | 113.20 mW in half 0's March window on run 23's final netlist (`make bist-netlist` with `--activity`, `grid_check.py power`) against release 1.0's workload of 114.15 mW: ratio 0.992, `grid_check.py compare` PASS (run 17: 112.2 mW); the grid check is sized on the larger (run 32: the workload's 116.31 mW) | 23 |
+| Power | about 76 mW expected (plan) | 116.32 mW on the workload, typical corner, extracted (sign-off's power table; the plan is corrected) | 34 |
+| IR drop | under 2% at 1.25 times peak power | sign-off's ir passes: VDD 1.315%, VSS 1.198% against 1.6% at the workload; `make grid-check` at 1.25 x 116.32 mW with the rails as drawn: 1.732% VDD, 1.597% VSS | 34 |
+| Electromigration | under 80% of 60% of the LEF limits at 1.25 times peak | `make grid-check` at 1.25 x 116.32 mW, rails as drawn: Metal1 63.8% of the derated limit (156.9% in the solver's model, which ties each cell's supply pin nodes together), Metal5 49.8%, TopMetal1 23.3%, every via under 31%; pass. Release 1.0: Metal1 rails at 138.9% in the solver's model (fail) | 34, 22 |
+| BIST power (DR-8) | below the workload's | 113.20 mW in half 0's March window on run 23's final netlist (`make bist-netlist` with `--activity`, `grid_check.py power`) against release 1.0's workload of 114.15 mW: ratio 0.992, `grid_check.py compare` PASS (run 17: 112.2 mW); the grid check is sized on the larger (run 34: the workload's 116.32 mW) | 23, 34 |
 
 Run numbers refer to the run table in runs/. This is a flat block, so flat
 timing across a hierarchy does not apply.
@@ -116,8 +121,8 @@ scipy`), for its sparse solve of the rails as drawn.
 | `make place` | synthesis, floorplan and placement into build/flow |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-targets` | the floorplan and scan targets, utilisation held and chains required, on the placed database (`TARGET_DB=` for another; `make signoff` gives the final one); a failing target listed in signoff/pending reads OPEN (row `check-targets`, reason starting `TARGET, STAGE database:`); a listed target that passes, a row naming no target, or an open item on the final database's utilisation fails |
-| `make gds` | the flow to the routed database, the ECO stage and GDS |
-| `make views`, `make views-check` | the hand-off views from the ECO database, and their read-back test |
+| `make gds` | the flow to the routed database, the ECO stage, the tie sharing stage (`make final`) and GDS |
+| `make views`, `make views-check` | the hand-off views from the final database, and their read-back test |
 | `make scan-shift`, `make bist-netlist`, `make reset-xcheck` | netlist simulations (`NETLIST=`) |
 | `make mutant-proofs` | formal equivalence of the two surviving mutants with the RTL, and three miters that must fail |
 | `make clock-check`, `make grid-check` | skew, insertion and trunk widths; drop and electromigration |
@@ -128,27 +133,17 @@ Test command (what CI runs): `make ci`.
 
 ## Open items
 
-On run 32, as on release 1.0, the whole sign-off passes. What is open,
-each item listed in signoff/pending under a key of its own except the final
-database's utilisation, which may not be listed (the electromigration and
-strict antenna items fail on release 1.0 and pass on run 32):
+On run 34, as on release 1.0, the whole sign-off passes. What is open,
+each item listed in signoff/pending under a key of its own (the
+electromigration and strict antenna items fail on release 1.0 and pass on
+runs 32 and 34):
 
-- The final database's utilisation (`make check-targets`, run by `make
-  signoff`): 53.05% against 52% within a point, so the check fails. The
-  tree database reads 52.0% and the routed database before the ECO 52.6%;
-  the ECO adds 0.0216 mm2 of cells, over half of it antenna diodes (1,422)
-  and hold delay cells (269). Meeting the band needs at least 2,300 um2
-  less cell area. A trial round of power recovery at 50% of the paths with
-  the ECO's electrical, setup and hold repair (run 33) ended its repair at
-  52.99% and +0.104 ns on estimates, but after rerouting its 2,097 nets it
-  read 53.03% (317 more antenna diodes) and -2.651 ns of setup (runs/020).
-  The area has to come out where the ECO adds it, or the band on the final
-  database has to be decided again; neither is done.
 - Placed utilisation reads 50.9% against 52% within a point (run 32,
   `check-targets` row in signoff/pending); the plan defines utilisation with
-  the cells after the tree and repair.
-- Clock tree skew and insertion (`make clock-check`): 999 ps and 3.393 ns
-  at the slow corner on run 32 (release 1.0: 1,116 ps and 3.312 ns) against
+  the cells after the tree and repair. The final database reads 52.8% (run
+  34).
+- Clock tree skew and insertion (`make clock-check`): 998 ps and 3.391 ns
+  at the slow corner on run 34 (release 1.0: 1,116 ps and 3.312 ns) against
   the plan's 300 ps and 2.5 ns. The tree has 13 to
   15 levels of `sg13g2_buf_8` from the port, with chains of buffers where the
   tree builder covered distance. Sign-off's slack, port skew and clock slew
@@ -156,7 +151,7 @@ strict antenna items fail on release 1.0 and pass on run 32):
   them as the aim of a designed tree top.
 - The clock trunk rule (DR-10): three attempts are recorded (runs 13, 18 and
   the post-route rule of run 18); the best leaves 209 narrow segments; run
-  32's final database has 3,475 (release 1.0: 2,974).
+  34's final database has 3,474 (release 1.0: 2,974).
   A designed tree top (`CLOCK_TOP=1`) gave 140 ps and 2.344 ns at the tree
   stage on the placement estimate and kept the trunk rule on 589 of 603
   nets at global route (run 24). Routed to the end and extracted, before any
@@ -181,8 +176,8 @@ strict antenna items fail on release 1.0 and pass on run 32):
   round (Metal1 72.3%). On run 28's final database with sign-off's power
   table (114.14 mW) it passes: Metal1 77.9% of the derated limit as drawn
   (119.8% in the solver's model), Metal5 49.3%, drop 1.709% VDD and 1.562%
-  VSS (runs/018). Run 32 passes it with its sign-off's power table (Metal1
-  63.8% as drawn); no release has passed it yet.
+  VSS (runs/018). Runs 32 and 34 pass it with their sign-off's power
+  tables (Metal1 63.8% as drawn); no release has passed it yet.
 - The strict antenna deck (`make antenna-strict`) on the release GDS: 7
   gate polygons in three cells at cumulative ratios of 200.03 to 200.80
   against 200; sign-off's and the router's antenna checks pass. The cause is
@@ -193,9 +188,9 @@ strict antenna items fail on release 1.0 and pass on run 32):
   repair. Run 23's last ECO round routed again that way passed the deck (run
   23a), but the margin rounds took 2 h 40 min of routing at 3 threads there,
   and run 23a's own timing after them read -0.116 ns of fast hold and 15
-  slew pins, since nothing repaired after the margin in that round. Runs 28
-  and 32 pass the deck on their final GDS (runs/018, runs/020); no release
-  has passed it yet.
+  slew pins, since nothing repaired after the margin in that round. Runs 28,
+  32 and 34 pass the deck on their final GDS (runs/018, runs/020,
+  runs/021); no release has passed it yet.
 - The base route loses the placed slack in its wires alone (run 23: -0.04 ns
   on Steiner estimates, -3.05 ns extracted), through weak drivers on
   detoured nets; repair after global route is skipped while overflow is
@@ -209,12 +204,18 @@ strict antenna items fail on release 1.0 and pass on run 32):
   paths. Run 32 ran with it: -1.616 ns (TNS -275.46 ns) after its route,
   closed by the ECO to +0.027 ns (runs/020).
 - Release 1.1 (one `make signoff` at one commit from a clean checkout) has
-  not been made. Run 32 carries the mended loader and passes sign-off, but
-  ran as three invocations at three commits (above). The whole run takes
-  longer than one working session (run 32 at 12 threads: 3 h 23 min to the
-  routed database, 6 h 33 min of ECO rounds, 56 min of sign-off); a second
-  `make signoff` in the same checkout keeps every finished stage and ECO
-  round and goes on.
+  not been made. Run 34 carries the mended loader and passes sign-off, but
+  ran as four invocations at four commits (above). The whole run takes
+  longer than one working session (runs 32 and 34 at 12 threads: 3 h 23 min
+  to the routed database, 6 h 33 min of ECO rounds, 17 min of tie sharing
+  and finishing, about 65 min of views and sign-off); a second `make
+  signoff` in the same checkout keeps every finished stage and ECO round and
+  goes on.
+- The tie sharing stage (flow/tie_share.tcl) repeats eco_route.tcl's guide
+  writer, incremental window and antenna repair loops, since moving them
+  into one file that both read would change the ECO's content hash and
+  redo all four rounds. The final utilisation has 0.18 points of margin;
+  the ECO still adds about 1 point over the routed database.
 - The release run's checkout was moved twice between its steps (see Release
   1.0), and the ECO trials that chose the four rounds ran by hand at 4 to 6
   threads with the scripts of their time (runs/014).
@@ -227,6 +228,10 @@ runs/015 to runs/020):
 - The loader counts a beat accepted in the current cycle as busy, so a BIST
   cannot start under a packet's first beat, and the bench's `bist` run
   sweeps a first beat across the BIST's start.
+- After the ECO, a tie sharing stage (`make final`, flow/tie_share.tcl)
+  joins the loads of nearby tie-high cells and routes the changes; the
+  finishing steps, the views, the own checks and sign-off read its variant
+  (`final`).
 - The floorplan lays grid additions: the south joins of the straps that span
   the core, and a Metal5 VSS bar outside the outer edge of each inner row.
 - The global-route step repairs timing with the overflow left
@@ -266,7 +271,7 @@ reported only and chains not required, as the target then ran),
 scan-shift, reset-xcheck, bist-netlist and views-check PASS,
 clock-check and grid-check FAIL as listed above; `make antenna-strict` on
 the release GDS afterwards FAIL (the 7 gate polygons above). Release 1.0's
-figures are in runs/014; runs/signoff.csv now holds run 32's. The release
+figures are in runs/014; runs/signoff.csv now holds run 34's. The release
 contains the RTL, the flow and ECO scripts, constraints, sign-off
 configuration and the own checks; `make signoff` at commit 139340d rebuilds
 its GDS, views and figures from them. Record: runs/014.
