@@ -180,8 +180,9 @@ Open
 
 - The clock check, as before (signoff/pending).
 - The placed database's utilisation, 50.9% (signoff/pending).
-- Run 34 is four invocations of make in one checkout at four commits, so it
-  is not release 1.1.
+- Run 34 is five invocations of make in one checkout at four commits (run
+  32's three, then ``make final`` and ``make signoff``), so it is not
+  release 1.1.
 - ``flow/tie_share.tcl`` repeats ``eco_route.tcl``'s guide writer,
   incremental window and antenna repair loops. Moving them into one file
   that both read changes the ECO's content hash and redoes its four rounds

@@ -42,10 +42,11 @@ SIGNOFF PASS with 30 checks (37 min): the record check finds the figures
 within 2% of runs/signoff.csv, and the four fault entries are caught, the
 three layout ones on run 32's placed database and run 34's final netlist.
 
-Run 34 is four invocations in one checkout, at commits 0127220 (to the
-routed database), 3c92676 (ECO rounds 1 and 2), 7f5c6a5 (ECO rounds 3 and
-4) and c225cc5 (tie sharing and sign-off); no source of a finished stage
-changed between them. It is therefore not release 1.1, which is one `make
+Run 34 is five invocations of make in one checkout, at four commits: `make
+signoff` at 0127220 (to the routed database), 3c92676 (ECO rounds 1 and 2)
+and 7f5c6a5 (ECO rounds 3 and 4), then `make final` and `make signoff` at
+c225cc5 (tie sharing and sign-off); no source of a finished stage changed
+between them. It is therefore not release 1.1, which is one `make
 signoff` at one commit from a clean checkout (Open items).
 
 Release 1.0 (below) is the last release. Its RTL can start a BIST under an
@@ -100,7 +101,7 @@ timing across a hierarchy does not apply.
 | tb/ | self-checking testbench, SRAM models that can short read data bits, netlist benches |
 | constraints/ | one SDC per mode (func, capture, shift) |
 | flow/ | OpenROAD-flow-scripts configuration, hooks, floorplan generator, grid |
-| scripts/ | the project's own checks, the layout picture, a timing trace aid (`tns_by_unit.tcl`, failing endpoints grouped by unit) and area recovery trials (`area_recovery_trial.tcl` without a route, `area_recovery_round_trial.sh` as an ECO round); these are not checks and are not in the flow |
+| scripts/ | the project's own checks, the layout picture, a timing trace aid (`tns_by_unit.tcl`, failing endpoints grouped by unit) and area recovery trials (`area_recovery_trial.tcl` without a route, `area_recovery_round_trial.sh` as an ECO round), committed at 41c421b (run 33 ran copies made before that commit, runs/020); they read the ECO variant's last round, which the tie sharing stage leaves as it is; these are not checks and are not in the flow |
 | signoff/ | sign-off configuration, the specification's limits, pending items |
 | runs/ | run table and records |
 
