@@ -175,6 +175,19 @@ The faults check caught all four entries: the reset entry, the keep-out
 cell on run 32's placed database, and the SRAM data tie and the broken scan
 chain on run 34's final netlist.
 
+Run 35: a clean checkout at one commit
+--------------------------------------
+
+A clean clone of commit a3e2ff6 with an empty build folder, ``make signoff
+NUM_CORES=12`` from 01:07 UTC, meant as release 1.1 (one ``make signoff`` at
+one commit). Its synthesised netlist (``1_2_yosys.v``), ``3_place.odb`` and
+``4_cts.odb`` are bit for bit run 32's (same SHA-1), and the placed report's
+figures are the same; global route left 408 overflowing edges, as run 32's.
+At 03:37 UTC the detailed route was in its antenna rounds (the first
+round's reroute started from 19,976 violations, as run 32's), and the run
+goes on beyond this record. A stop ends it; ``make signoff`` in the same
+checkout at the same commit then goes on from the last finished stage.
+
 Open
 ----
 
@@ -182,7 +195,7 @@ Open
 - The placed database's utilisation, 50.9% (signoff/pending).
 - Run 34 is five invocations of make in one checkout at four commits (run
   32's three, then ``make final`` and ``make signoff``), so it is not
-  release 1.1.
+  release 1.1; run 35 (above) has not finished.
 - ``flow/tie_share.tcl`` repeats ``eco_route.tcl``'s guide writer,
   incremental window and antenna repair loops. Moving them into one file
   that both read changes the ECO's content hash and redoes its four rounds

@@ -211,7 +211,9 @@ runs 32 and 34):
   to the routed database, 6 h 33 min of ECO rounds, 17 min of tie sharing
   and finishing, about 65 min of views and sign-off); a second `make
   signoff` in the same checkout keeps every finished stage and ECO round and
-  goes on.
+  goes on. Run 35, a clean checkout of a3e2ff6 from 01:07 UTC, reproduced
+  run 32's netlist, placement and tree bit for bit and was in its detailed
+  route when this was written (runs/021).
 - The tie sharing stage (flow/tie_share.tcl) repeats eco_route.tcl's guide
   writer, incremental window and antenna repair loops, since moving them
   into one file that both read would change the ECO's content hash and
