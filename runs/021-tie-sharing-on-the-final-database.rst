@@ -183,8 +183,9 @@ NUM_CORES=12`` from 01:07 UTC, meant as release 1.1 (one ``make signoff`` at
 one commit). Its synthesised netlist (``1_2_yosys.v``), ``3_place.odb`` and
 ``4_cts.odb`` are bit for bit run 32's (same SHA-1), and the placed report's
 figures are the same; global route left 408 overflowing edges, as run 32's.
-At 03:37 UTC the detailed route was in its antenna rounds (the first
-round's reroute started from 19,976 violations, as run 32's), and the run
+At 04:46 UTC the detailed route was in its second antenna round (the first
+round's reroute started from 19,976 violations, as run 32's; the second
+round's was down to 5), with no routed database written yet, and the run
 goes on beyond this record. A stop ends it; ``make signoff`` in the same
 checkout at the same commit then goes on from the last finished stage.
 
